@@ -1,0 +1,177 @@
+=======================
+Narva-PRN design review
+=======================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and reported only faults that they could show. A second
+review of the same kind covered the interface rules that settle what the plan
+left open (S1 to S5). Each finding below is fixed in the plan or in the
+interface specification.
+
+Bench runs are named by their plusargs (``+test=...``), and sign-off checks by
+their group in ``signoff``. The result column is filled in from the run that
+produced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 16 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - At full rate a restore arrives while a younger group is already on
+       ``disp_*``. Withdrawing it would need 55% in plus 45% out in one cycle,
+       so it reaches dispatch, its tags are popped again after the head
+       rewinds, and its writeback later clears the busy bit of the next owner.
+     - high
+     - The flush clears cycles 0 to 3 at the next edge. The group on
+       ``disp_*`` is delivered and dropped by dispatch and the reorder buffer,
+       and it is always younger than the flush point. Its history row is
+       written.
+     - ``+test=restore``
+     - not run yet
+   * - R2
+     - With 64 groups in flight, or three free flag tags, ``dec_ready`` is low
+       and a walk to the youngest group with keep = 1 frees nothing. Commits
+       were held until ``dec_ready`` returned, and nothing could move again.
+     - high
+     - Commit is a valid/ready transfer, and ``rob_commit_ready`` is low only
+       while a walk is reading rows. A commit in the flush cycle is taken.
+     - ``+test=walk``
+     - not run yet
+   * - R3
+     - A restore to (10, 3) with keep = 1 returns slots 4 to 7 of group 10
+       through the head. A later, older walk still finds eight writers in row
+       10 and moves the head back four too far, so live tags of group 8 are
+       popped again. Squashed rows that were not written make it worse.
+     - high
+     - Undone slots have their write bits cleared through the history write
+       mask, and each group that reached the rename stage writes its row,
+       squashed or not. Its checkpoint write is dropped.
+     - ``+test=walk``
+     - not run yet
+   * - R4
+     - One history column draws 17.1 mA a rail. Fed through stock M5 straps
+       from both ends of its 112 um, it drops about 228 mV against a limit of
+       21 mV.
+     - high
+     - Each SRAM gets M5 and M6 straps over its whole area, tied to its M4
+       pins and to the mesh, with enough M6 tracks left for the east pins.
+     - ``signoff`` grid and ir
+     - not run yet
+   * - R5
+     - A restore names group 20, which has no checkpoint. The valid bit comes
+       from the SRAM a cycle after the squash must be decided. A flush outside
+       the groups in flight, or a commit with none in flight, corrupts the
+       lists.
+     - medium
+     - Checkpoint valid bit and slot in 64 x 4 flops, checked in the flush
+       cycle with the groups in flight. An invalid flush or commit is dropped
+       whole and sets a sticky error bit readable over AXI.
+     - ``+test=errors``
+     - not run yet
+   * - R6
+     - With 14 free flag tags and 8 owed, a group with no flag writer waited
+       behind a fixed reservation of eight until older writers committed,
+       although its registers were free. Latency from the handshake hid it.
+     - medium
+     - ``dec_ready`` judges the demand of the group held on the link in the
+       cycle before, and eight only when no refused group was there. Latency
+       counts from the first cycle with ``dec_valid`` high.
+     - ``+test=lists``, ``FIGURE latency_cycles``
+     - not run yet
+   * - R7
+     - With 64 flag registers, eight flag writers a group and a commit
+       distance of 10 need about 120 tags against 55 usable, which sustains
+       about half of one group per cycle.
+     - medium
+     - 128 flag registers with 7-bit tags. The plan derives the sustained
+       commit distance of both lists.
+     - ``+test=flag_heavy``
+     - not run yet
+   * - R8
+     - A netlist at -60 ps against 1.2987 ns passes a 5% gate and is at
+       -109 ps against 1.25 ns, more than the ECO rounds can recover.
+     - medium
+     - The RTL is frozen only when placed slack at SS against 1.25 ns is
+       -62.5 ps or better, with the 1.2987 ns figure beside it.
+     - placed timing run in runs/
+     - not run yet
+   * - R9
+     - Ideal feed points on a 40 um grid on M9 hide the drop that the core's
+       grid adds between its bumps and this block, and the levels' drops add.
+     - medium
+     - Each rail is fed only at bump sites, one point a rail on a 50 um pitch
+       with VDD and VSS staggered. The 3% limit is this block's own drop, and
+       the integration notes state the model.
+     - ``signoff`` ir
+     - not run yet
+   * - R10
+     - The free-list banks are clock-gated by the push, which is off during
+       reset. They keep stale tags while the map returns to tags 0 to 16, so
+       the first pops can return a mapped tag.
+     - low
+     - Each clock-gate enable includes its domain's synchronous reset.
+     - ``+test=reset_core``, ``+test=reset_both``, ``signoff`` gatesim
+     - not run yet
+   * - R11
+     - Slicing a flag tag bus as ``[8s+7:8s]`` puts slots 6 and 7 off the bus,
+       and ``[5s+4:5s]`` contradicts source 3s+j.
+     - low
+     - A single rule, by which field i of a bus of W-bit fields is
+       ``[W*i+W-1 : W*i]``.
+     - ``+test=random``
+     - not run yet
+   * - R12
+     - A setup uncertainty of 38.9 ps is 0.06 ps under 3% of 1298.7 ps.
+     - low
+     - 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi``, in the locked limits.
+     - ``signoff`` sdc
+     - not run yet
+   * - S1
+     - After idle cycles on the link the demand term was zero. An
+       eight-writer group arriving next could then be accepted with three
+       free tags.
+     - high
+     - Eight writers are assumed unless a valid group was refused in the cycle
+       before.
+     - ``+test=lists``
+     - not run yet
+   * - S2
+     - An older walk arriving during a restore walked from the old youngest
+       group and left mappings of squashed groups in the map.
+     - high
+     - The restore finishes its load, and a walk then runs from the restored
+       group back to the new point, with commits held.
+     - ``+test=walk``
+     - not run yet
+   * - S3
+     - A group waiting on the link when a flush arrives had no defined
+       outcome. Its demand could be stale once recovery ended.
+     - medium
+     - A flush cancels an unaccepted group. Decode may withdraw or replace it
+       in the next cycle, and eight writers are assumed until a group has been
+       held on the link in a cycle with no flush or recovery.
+     - ``+test=lists``
+     - not run yet
+   * - S4
+     - During a recovery to (G, k) with keep = 1, a flush of (G, k) with
+       keep = 0 compared equal by group and slot and was dropped. Slots 0 to k
+       of G stayed mapped.
+     - high
+     - Flushes are compared by their first undone position, which includes
+       keep.
+     - ``+test=walk``
+     - not run yet
+   * - S5
+     - ``rob_commit_ready`` stayed high during a core reset, so a commit sent
+       then was taken by logic that discarded it.
+     - medium
+     - ``rob_commit_ready`` is low throughout a core reset.
+     - ``+test=reset_core``
+     - not run yet

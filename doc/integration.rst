@@ -1,0 +1,182 @@
+=============================
+Narva-PRN integration notes
+=============================
+
+Narva-PRN is one hard block, ``narva_prn``, placed once in each of the 96 cores.
+It sits between decode to the north, dispatch to the south, and the reorder
+buffer and execution units to the east, with debug and test to the west. Its
+core is about 153 by 118 um at the planned size, and the outline is fixed from
+the first synthesis. The behaviour at the ports is in the Narva-PRN interface
+specification, and the floorplan and budgets are derived in the Narva-PRN
+plan.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 12 26
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Order
+   * - North
+     - decode (``dec_*``)
+     - 234
+     - M5
+     - slot order, west to east
+   * - South
+     - dispatch (``disp_*``)
+     - 543
+     - M5
+     - slot order, west to east
+   * - East
+     - reorder buffer (``rob_*``) and writeback (``wb_*``)
+     - 74
+     - M6
+     - interface groups
+   * - West
+     - AXI4-Lite (``axi_*``), ``test_mode``, ``scan_*``, clocks and resets
+     - 128
+     - M4, M6
+     - interface groups
+
+The block's supply pins are on M9, and M8 and M9 inside the block carry only
+power. Signals use M1 to M7.
+
+The thermal sensor's keep-out is a 12 x 12 um area centred at 60% of the core
+width and height. It holds no cell and no wiring on M1 to M3, and the sensor
+sits over it.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``clk_core``
+     - 1.2987 ns (770 MHz bin) or 1.25 ns (800 MHz bin)
+     - 10 ns
+   * - ``clk_axi``
+     - twice the core period, from the core's clock divider
+     - 10 ns
+
+The two clocks are synchronous. The rising edges of ``clk_axi`` must meet
+alternate rising edges of ``clk_core`` at the block's boundary, because the AXI
+request and the readback data cross between them with ordinary timing at one
+core period and no exception. The ``axi_*`` ports are timed to ``clk_axi`` at
+the boundary, so the core must deliver and capture them on that clock. Setup
+uncertainty is 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi`` in both bins,
+and hold uncertainty is 8 ps.
+
+Resets
+======
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each goes
+through a two-flop synchronizer in its domain and is constrained to one core
+period from its pin to the first stage. Each must be held low for at least
+four rising edges of its clock (Interface specification, section Resets).
+A core reset alone clears the renamer and discards all groups in flight, so
+dispatch and the reorder buffer must restart with it. An AXI reset alone
+clears only the slave. With ``test_mode`` high the pins drive the internal
+resets directly, for the tester.
+
+Rules for the neighbours
+========================
+
+The block checks some protocol errors itself and reports them in ``STATUS``,
+but the rules below must be kept for renaming to stay correct.
+
+Decode
+------
+
+* A group that is refused is held stable until it is accepted. In the cycle
+  after any cycle with ``rob_flush_valid`` high, decode may withdraw the group
+  or present another one.
+* A group carries at most one checkpoint request. Decode starts a new group at
+  a second one.
+* Reserved entry indexes (17 to 31) must not be used.
+
+Dispatch
+--------
+
+* There is no ready. Dispatch takes each group in the cycle in which
+  ``disp_valid`` is high.
+* The group on ``disp_*`` in a cycle with a valid flush is younger than the
+  flush point, and dispatch and the reorder buffer must drop it.
+* Ready bits include all writebacks up to two cycles before the group leaves.
+  Dispatch must itself snoop the writeback buses in the cycle a group leaves
+  and in the cycle before.
+
+Reorder buffer and execution units
+----------------------------------
+
+* Commits are valid/ready transfers in group order, of groups that have left
+  ``disp_*``. The commit mask includes all operations of the group that still
+  write a register, because a write left out is not freed.
+* A flush names a group from the cycle after it leaves ``disp_*``. A restore
+  is sent only for the operation that asked for the checkpoint, with keep = 1.
+* No writeback is sent for an operation after the cycle in which the flush that
+  squashed it arrives. The busy table cannot tell such a writeback from one for
+  the tag's next owner.
+* ``rob_commit_ready`` is low during a walk and a core reset. The reorder
+  buffer must hold its commit until it returns.
+
+Port timing
+===========
+
+The port budgets are the shares of the period in the locked limits, and the
+Narva-PRN plan gives them in ps at both bins (section Port budgets). Inputs are
+assumed to be driven by BUFx4_ASAP7_75t_L, and outputs to see 4 fF. All
+outputs are driven from flops, and the two ready outputs pass one gate
+with the synchronized reset after it. The core must keep its side of each
+path within the rest of the period.
+
+Power and IR drop
+=================
+
+Sign-off feeds each rail only at the bump sites of the core's grid. They are
+modelled as one point per rail on a 50 um pitch, with VDD and VSS staggered, at
+(25 + 50i, 25 + 50j) um for VDD and (50i, 50j) um for VSS from the block's
+core origin. The 3% limit is this block's own drop from those points. The drop
+of the core's grid from the bumps to these points comes on top, because the
+levels' drops add, and the core must budget it within its share.
+
+The block's drop depends on where the bumps fall. If the core's bumps do not
+land at the modelled points, the block's drop must be checked again with the
+real ones, because a poor phase can raise it by about half (Narva-PRN plan,
+section Power and IR drop).
+
+Each 64x28 SRAM counts at 1.5 mW and each 64x64 at 3 mW, 34.5 mW together.
+The history columns against the east edge draw two thirds of that.
+
+Scan
+====
+
+There are eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0
+to 6 are clocked by ``clk_core`` and chain 7 by ``clk_axi``, and no chain mixes
+domains. The chains invert, because the scan flop has only QN. ``scan_en`` and
+``test_mode`` are static in functional operation and both high in shift. Both
+clocks run at 100 MHz from the tester in shift.
+
+Views handed over
+=================
+
+Both bins are handed over as routed databases, the 770 MHz base and the
+800 MHz revision from the ECO rounds, each with:
+
+* GDS and LEF (abstract with the pins above and the supply pins on M9),
+* the netlist and SPEF,
+* the SDC of each mode (``func``, ``shift``),
+* Liberty timing models, one file per corner, written from an SDC without
+  input driving cells so that the clock port's driver is not counted twice,
+* the power figure of the sustained workload at each bin.
+
+The SRAM views are typical-only and carry a 10% derate. Timing and power
+figures that rest on them are estimates, and the run records mark it so.

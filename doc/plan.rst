@@ -1,0 +1,785 @@
+==============
+Narva-PRN plan
+==============
+
+Narva-PRN is the predicate rename unit of our server core. It renames the 16
+architectural predicates, the first-fault register and the condition flags of
+up to eight operations a cycle, in ASAP7 at 770 MHz through netlist
+freeze and at 800 MHz after the ECO rounds. We harden it flat as one level,
+``narva_prn``. The map update loop and the 32 read ports of the map and busy
+table span the whole block, so any partition boundary would cut them.
+
+What the block does at its ports is specified in the Narva-PRN interface
+specification.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Predicate map
+     - 17 entries (P0 to P15, FFR as entry 16), 8-bit tags.
+   * - Physical predicate registers
+     - ``NUM_PHYS_PRED`` = 192. The architects accept 160 to 224 in steps of
+       8, and the value is set after the first synthesis.
+   * - Flag map
+     - One entry (NZCV), 7-bit tags into 128 physical flag registers.
+   * - Group
+     - 8 slots. Each operation has up to three predicate sources, one
+       predicate destination (merging or zeroing), a flag read, a flag write
+       and a checkpoint request.
+   * - Groups in flight
+     - 64, one history row each. The row index is the 6-bit group ID.
+   * - Checkpoint store
+     - 64 snapshots in seven fakeram7_64x28 (one port).
+   * - History buffer
+     - 64 rows in eight fakeregfile_64x64 (one read and one write port), one
+       per slot.
+   * - Latency
+     - 4 cycles from the handshake to ``disp_*``, against a limit of 5.
+
+Units
+=====
+
+The core clock domain holds the renamer, and the AXI clock domain holds only
+the slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - Input stage
+     - Captures all decode fields in each cycle, with no logic in front of
+       the flops. The handshake is the stage's valid bit.
+   * - Prepare stage
+     - Builds the dependency matrix, the pop offsets and the last-writer
+       one-hots of each map entry.
+   * - Speculative maps
+     - Predicate map (17 x 8 bits) and flag map (7 bits) in flops, with 32 and
+       8 read ports, in-group override and the last-writer update.
+   * - Free lists
+     - Predicate and flag FIFOs of tags in flops, eight banks wide, each with
+       a pop window that holds the next eight tags.
+   * - Busy tables
+     - 192 and 128 bits with 40 read ports, set at allocation and cleared by
+       the writeback buses.
+   * - History buffer
+     - One row per group with the old tags of its writers. Read at commit to
+       free tags and by the walk to restore the maps.
+   * - Checkpoint store
+     - Snapshots of both maps and both heads, and the checkpoint valid bit
+       and slot of each group in 64 x 4 flops.
+   * - Recovery control
+     - Flush checks, squash, restore, walk, flushes during recovery and the
+       sticky error bits.
+   * - Flow control
+     - ``dec_ready`` and ``rob_commit_ready``, and the in-flight count.
+   * - Readback
+     - A core-domain register loaded in each cycle from the address that the
+       slave holds.
+   * - AXI4-Lite slave
+     - Address decode, responses, and the clear pulse for the sticky bits.
+
+Pipeline
+========
+
+Cycle 0 is the ``dec_valid`` and ``dec_ready`` handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - input
+     - Decode fields are captured in the input flops.
+   * - 1
+     - prepare
+     - Each source index is compared with the destinations of the earlier
+       slots. The pop offsets are formed as prefix counts of the predicate and
+       flag writers. For each map entry we form the one-hot of its last writer
+       in the group and of its last writer up to the checkpointed slot.
+   * - 2
+     - rename
+     - New tags are taken from the pop windows and the group ID from the
+       history tail. The map is read for 32 predicate operands (three sources
+       and the old destination of each slot) and 8 flag operands, the
+       in-group override is applied, and the maps are updated.
+   * - 3
+     - ready
+     - The busy tables are read for the 40 renamed sources. Sources produced
+       in the group are forced busy, and the new tags are set busy. The
+       history row and the checkpoint are written.
+   * - 4
+     - output
+     - ``disp_*`` is driven straight from flops.
+
+The latency is therefore four cycles, and a group that has to wait for
+``dec_ready`` adds at most one, which gives the five cycles that the
+requirements allow. A writeback that reaches the pins in cycle w is applied to
+the busy table at the end of that cycle, so the ready stage of the group that
+leaves in w+2 sees it. Dispatch snoops the writeback buses in the cycle a group
+leaves and in the cycle before, which covers the group leaving in w+1.
+
+Rename loop
+-----------
+
+The map update is the only loop of one cycle, because group N+1 reads what
+group N wrote. Only three things sit between the map flops and themselves:
+
+* the last-writer select of each entry, an AND-OR of the eight new tags with
+  the one-hot from the prepare stage, and the hold path,
+* the pop, a select from the window by the offset from the prepare stage,
+* the restore and walk mux.
+
+Everything else is kept out of the loop. The dependency compares and prefix
+counts are in the prepare stage, the busy reads in the ready stage, and the
+big read muxes (17:1 map reads, 192:1 and 128:1 busy reads) read the map flops
+without feeding them. The window refill from the FIFO array is a second loop on
+the head pointer, and it is kept apart from the first.
+
+We budget the loop as follows at 1.25 ns, with 25 ps per simple gate at SS in
+LVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Levels
+     - ps
+   * - Clock to Q and setup of the map flops
+     -
+     - 80
+   * - Window select (8:1 by offset)
+     - 3
+     - 75
+   * - Last-writer AND-OR (8 tags and hold)
+     - 4
+     - 100
+   * - Restore and walk mux
+     - 2
+     - 50
+   * - Wire across the map, with buffers
+     -
+     - 300
+   * - Setup uncertainty and 5% OCV on about 600 ps
+     -
+     - 69
+   * - Total
+     -
+     - 674
+
+That leaves about 576 ps at 1.25 ns for placement and for what the figures
+leave out. The requirements name the last slot's merge source as the other
+critical chain, and the pipeline splits it. The compare against seven earlier
+destinations is in the prepare stage, the override in the rename stage and the
+busy read in the ready stage.
+
+Flow control
+------------
+
+``dec_ready`` comes from a flop. Because decode holds a refused group stable,
+the flop can judge the demand of the group on the link in the cycle before, and
+eight writers otherwise. The exact rule is in the interface
+specification. We chose it over a fixed reservation of eight because a
+reservation blocks a group with few writers while older writers hold the last
+tags, for as long as a commit distance, although its registers are free.
+
+Free lists
+==========
+
+Each list is a FIFO of tags in flops. A group pops from the head in slot order,
+and a commit pushes the freed old tags at the tail. The head is saved in each
+checkpoint. Rewinding the head returns squashed allocations, because the tail
+only ever writes entries whose allocations have committed.
+
+Capacity
+--------
+
+A physical register is always in one of four places. It is mapped by the
+speculative map, held as an old tag in the history row of an uncommitted group,
+on its way from a commit to the tail, or in the free list. The map
+always holds 17 predicate tags and one flag tag, so the free list holds at
+most ``NUM_PHYS_PRED`` - 17 predicate tags or 127 flag tags. We round up
+to the eight banks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - List
+     - Most tags
+     - Capacity
+     - Head pointer
+   * - Predicate, 192 registers
+     - 175
+     - 176 (22 rows of 8)
+     - 8 bits, modulo 176
+   * - Predicate, 224 registers
+     - 207
+     - 208 (26 rows of 8)
+     - 8 bits, modulo 208
+   * - Flag, 128 registers
+     - 127
+     - 128 (16 rows of 8)
+     - 7 bits
+
+Because the capacity exceeds the largest occupancy by one, tail minus head
+gives the free count without a wrap bit. The arrays take 176 x 8 + 128 x 7 =
+2,304 flops, and the windows 8 x 8 + 8 x 7 = 120.
+
+Sustained commit distance
+-------------------------
+
+At one group per cycle, ``dec_ready`` needs eight tags beyond the pops owed in
+each cycle, because the previous cycle accepted a group. A group accepted in
+cycle a holds its tags, from the point of view of that decision, from cycle a
+until its freed tags are counted again:
+
+* it leaves in a+4 and commits in a+4+D, where D is the commit distance,
+* its freed tags are counted from four cycles after the commit, a+8+D.
+
+So D+8 groups hold tags at each decision. With eight writers in each group,
+one group per cycle is sustained while
+
+    8 (D + 8) + 8 ≤ N - A
+
+where N is the number of registers of the list and A the tags that its map
+holds (17 or 1). This gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - List
+     - Free at reset
+     - Largest D
+     - Tags at that D
+   * - Predicate, 160 registers
+     - 143
+     - 8
+     - 136
+   * - Predicate, 192 registers
+     - 175
+     - 12
+     - 168
+   * - Predicate, 224 registers
+     - 207
+     - 16
+     - 200
+   * - Flag, 128 registers
+     - 127
+     - 6
+     - 120
+
+With 64 flag registers the flag list could not sustain one eight-writer group
+per cycle at any distance, since 8 x 8 + 8 = 72 already exceeds 63. This is
+why the flag file has 128 registers. Real groups seldom carry eight flag
+writers, and with w writers a group the bound becomes w (D + 8) + 8. The
+groups in flight are not the limit here, because D + 9 ≤ 64 holds up to
+D = 55.
+
+Busy tables
+===========
+
+The predicate busy table has 192 bits and the flag table 128. A bit is set when
+its tag is allocated, at the end of cycle 3 of the group, and cleared by a
+writeback port at the end of the cycle in which the writeback arrives. If both
+meet on one tag in one cycle, the set wins, which a legal back end does not
+cause. The next group is in its ready stage one cycle later and already sees
+the set bits, and a source produced inside the group is forced busy.
+
+Memories
+========
+
+Both kit views are typical-only. With the 10% derate that we give them, their
+clock to data is 240 ps (218 ps in the view) and their setup 55 ps. The
+figures that rest on them are estimates. The models are written with the kit's
+pin names behind the wrappers ``prn_sram_64x28`` and ``prn_sram_64x64_1r1w``. The
+fakeregfile needs ``GDS_ALLOW_EMPTY = fake.*``.
+
+Checkpoint store
+----------------
+
+Seven fakeram7_64x28, addressed by group ID. The snapshot is the state right
+after the checkpointed operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - SRAM
+     - Word
+   * - 0 to 5
+     - Map entries 3i, 3i+1 and 3i+2 in bits [7:0], [15:8] and [23:16].
+       Entry 17 is the flag map, zero-extended to 8 bits. Bits [27:24] are
+       written 0.
+   * - 6
+     - Predicate head in [7:0], flag head in [14:8], checkpointed slot in
+       [17:15] and a valid bit in [18]. Bits [27:19] are written 0.
+
+A flush must be checked in the flush cycle, and the SRAM answers a cycle later,
+so the valid bit and slot that the check uses are the copies in the 64 x 4
+flops. The restore reads only the maps and heads from the SRAMs.
+
+History buffer
+--------------
+
+Eight fakeregfile_64x64, one per slot, addressed by group ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - pred write
+     - The slot writes a predicate. Cleared when the slot is undone.
+   * - [5:1]
+     - entry
+     - Predicate map entry written.
+   * - [13:6]
+     - old tag
+     - Mapping of the entry before the slot.
+   * - [21:14]
+     - new tag
+     - Tag allocated to the slot.
+   * - [22]
+     - flag write
+     - The slot writes NZCV. Cleared when the slot is undone.
+   * - [29:23]
+     - old flag tag
+     - NZCV mapping before the slot.
+   * - [36:30]
+     - new flag tag
+     - Flag tag allocated to the slot.
+   * - [63:37]
+     -
+     - Written 0.
+
+Commit frees only old tags, and the walk needs only the old tags and the count
+of undone writers, so the new tags are not read back. They come from the ready
+stage's registers, which exist for dispatch anyway.
+
+The write port serves the ready stage's row writes and, during recovery, the
+clearing of the write bits of undone slots through the write mask. The read
+port serves commit and the walk, which is why commits stop during a walk. A
+read of a row written in the same cycle returns the old row, so a walk begins
+after the last row of the squashed pipeline has been written.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk_core``
+     - 1.2987 ns (770 MHz) through netlist freeze, 1.25 ns after the ECO
+       rounds
+     - 10 ns
+   * - ``clk_axi``
+     - Twice the core period, from the core's divider. Its rising edges meet
+       alternate core edges at the boundary.
+     - 10 ns
+
+* Setup uncertainty is 3% of each period, rounded up: 39.0 ps on ``clk_core``
+  and 78.0 ps on ``clk_axi``, since 3% of 1298.7 ps is 38.96 ps. Both
+  revisions share one set of limits, so 39.0 ps stays at 800 MHz. Hold
+  uncertainty is 8 ps. Cells and nets are derated by 5% early and late, and
+  the SRAMs by 10%.
+* The clocks are synchronous. The AXI request and the readback data cross with
+  ordinary timing at one core period, with no exception. The two resets are
+  the only asynchronous inputs, and they are constrained to one core period
+  into their synchronizers.
+* Each reset goes through a two-flop synchronizer in its domain. All
+  other flops use a synchronous reset, because no ASAP7 scan flop has an
+  asynchronous one. In ``test_mode`` the pin drives the reset net in place of
+  the synchronizer.
+* The ready outputs are gated by the synchronized resets after their flops.
+  No port then accepts a transfer in the cycle in which a reset has risen and
+  the flops are not yet cleared.
+* Each clock-gate enable includes its domain's synchronous reset, so that
+  gated flops reset too.
+* Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+  (both 1, both clocks at 100 MHz from the tester). Capture is timed by
+  ``func``.
+
+The interface specification gives what a reset of either domain alone does and
+the minimum reset lengths.
+
+Floorplan
+=========
+
+Outline
+-------
+
+We size the outline from about 50,000 cells at an ASAP7 average and from the
+macros' own areas in their LEFs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Count
+     - Area (um²)
+   * - Scan flops (SDFHx1, 1.35 x 0.27 um)
+     - 5,300
+     - 1,932
+   * - Other cells at 0.324 x 0.27 um
+     - 44,700
+     - 3,910
+   * - fakeram7_64x28 (14.63 x 6.0 um)
+     - 7
+     - 614
+   * - fakeregfile_64x64 (8.36 x 28.0 um)
+     - 8
+     - 1,873
+   * - Total
+     -
+     - 8,329
+
+At 46% starting utilization (cells and macros over the core) the core is
+8,329 / 0.46 = 18,107 um². A rectangle of 1.3 to 1 gives 153.4 um by 118.0 um,
+which is 437 rows of 0.27 um. The cell average comes to 0.117 um², and the
+macros take 13.7% of the core. The outline is fixed from the first synthesis
+and joins the limits at RTL freeze.
+
+Macros
+------
+
+* The checkpoint column holds the seven 64x28 stacked against the west core
+  edge at mid-height (42 um tall, from y = 38 um to 80 um). They are mirrored
+  (MY) so that their pins, which are on one edge in M4, face east toward the
+  map.
+* The history buffer is two columns of four 64x64 against the east edge, R0 so
+  that the pins face west, slot 0 at the north. A column is 112 um tall, which
+  leaves 3 um at either end. A channel of at least 5 um is kept west of each
+  column for pin access and hold buffers, and the columns with their channels
+  take the east 26.7 um of the core.
+* Macros are on the manufacturing grid and on track, and only R0, MX, MY or
+  R180 are used.
+
+Logic regions
+-------------
+
+* The map, override, busy tables and pop windows sit in the centre.
+* The free-list arrays sit between them and the history columns, because the
+  commit pushes come from the history.
+* The input band lies under the decode pins and the output band over the
+  dispatch pins, both in slot order from west to east.
+* The AXI slave sits in the north-west corner.
+* The sensor keep-out is a 12 x 12 um placement blockage with routing
+  blockages on M1 to M3, centred at 60% of the core width and height
+  (x = 92.0 um, y = 70.8 um). It takes 0.8% of the core. No cell and no M1 or
+  M2 rail is there. The tag buses pass beside it, and the placement density
+  around it is held down rather than packed.
+
+Pins
+----
+
+Pins are on M5 on the north and south edges and on M4 and M6 on the east and
+west edges, in interface groups. The pitches in the technology LEF are 0.048 um
+on M4 and M5 and 0.064 um on M6, and we allow one pin per two tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 14 20 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Pin sites
+     - Length used
+   * - North
+     - decode
+     - 234
+     - M5
+     - 1,598
+     - 22.5 um of 153.4
+   * - South
+     - dispatch
+     - 543
+     - M5
+     - 1,598
+     - 52.1 um of 153.4
+   * - East
+     - reorder buffer, writeback
+     - 74
+     - M6
+     - 922
+     - 9.5 um of 118.0
+   * - West
+     - AXI4-Lite, test, clocks, resets
+     - 128
+     - M4, M6
+     - 791 and 922
+     - 12.3 um of 76.0
+
+The east pins are on M6 because the history columns block M4 over 112 um of
+that edge. On the west edge M4 is free above and below the checkpoint column.
+Each edge has at least three times the sites it needs, and the pins can be
+spread in slot order over the part of the edge that faces their logic.
+
+Routing
+-------
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power grid
+==========
+
+The grid has M1 and M2 followpins, M5 and M6 straps over the logic, M7 straps
+that land on M8, and an M8 and M9 mesh that carries the block's supply pins on
+M9. Each SRAM gets M5 and M6 straps over its whole area, tied to its M4 supply
+pins and to the mesh above. An M5 strap alone over a 112 um column drops about
+a third of the supply, so the M6 straps are what carry the column current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Layer
+     - Width (um)
+     - Pitch a rail (um)
+     - Use
+   * - M1, M2
+     - followpins
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.12
+     - 2.16, and 2.0 over the SRAMs
+     - rails to M6, SRAM M4 pins
+   * - M6
+     - 0.288, and 0.544 over the SRAMs
+     - 4.32, and 2.0 over the SRAMs
+     - feeds M5 and the SRAM columns
+   * - M7
+     - 0.544
+     - 10, and two a rail over each SRAM column
+     - M6 to M8
+   * - M8
+     - 2.0, its largest width
+     - 6
+     - mesh
+   * - M9
+     - 4.0
+     - 10
+     - mesh, block supply pins
+
+The M6 straps over a 64x64 leave about 160 of the 437 M6 tracks across its
+height free, that is about 650 over a column, for the 74 east pins.
+
+Power and IR drop
+-----------------
+
+The requirements count each 64x28 at 1.5 mW and each 64x64 at 3 mW, which
+gives 7 x 1.5 + 8 x 3 = 34.5 mW. We estimate the logic from its capacitance at
+0.7 V and 770 MHz:
+
+* clock pins and clock wires of 5,300 flops at about 2.5 fF each:
+  5,300 x 2.5 fF x 0.49 V² x 0.77 GHz = 5.0 mW,
+* 44,700 other cells switching in 15% of cycles at about 1.2 fF:
+  3.0 mW,
+* flop internal power and leakage, about 2 mW.
+
+That is about 10 mW, and we size the grid for 15 mW. The block then draws
+about 50 mW, or 70 mA a rail, 2.8 W/mm² on average and 12.8 W/mm² over the
+history columns. These are estimates until the power of the sustained workload
+is measured.
+
+Sign-off feeds each rail only at the bump sites of the core's grid, modelled as
+one point per rail on a 50 um pitch, with VDD and VSS staggered. We place the
+VDD points at (25 + 50i, 25 + 50j) um and the VSS points at (50i, 50j) um from
+the core origin, which gives 6 VDD and 12 VSS points. The 3% limit is this
+block's own drop from those points, 21 mV at 0.7 V.
+
+We estimated the drop with a resistor model of the M8 and M9 mesh at 0.4 Ω a
+square, as sign-off takes both layers, with the loads above lumped at the strap
+crossings, and added the lower layers by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - VDD (mV)
+     - VSS (mV)
+     - Note
+   * - M8 and M9 mesh
+     - 12.9
+     - 5.5
+     - model
+   * - M7 to M4 under the history columns
+     - 3
+     - 3
+     - by hand
+   * - M7 to M1 under the logic
+     - 0.3
+     - 0.3
+     - by hand
+   * - Total
+     - 16
+     - 9
+     - limit 21
+
+These drops are estimates, and the SRAMs alone account for 11.1 mV of the VDD
+mesh drop. The drop depends on
+where the bumps fall. Over all phases of the 50 um lattice the mesh alone gives
+5 to 21 mV, and at the worst phase the total comes to about 24 mV, over the
+limit. The integration notes state the feed model, and the core's real bump
+phase must be checked against it. With 1.6 um straps at a 10 um pitch on M8
+and M9 the same model gives 28 mV for VDD at our phase, which is why the mesh
+is this heavy. Under the history columns most of the hand figure is in the via
+stacks from M8 down to the M4 pins, about 0.6 Ω a rail for each macro's
+4.3 mA.
+
+Scan and clock gating
+=====================
+
+Full scan covers all flops except the first stages of the synchronizers. There
+are eight chains. Chains 0 to 6 are in the core domain and balanced, about
+5,150 flops or 736 each, and chain 7 holds the AXI domain's flops. No chain
+mixes domains. Chains are stitched by placement. SDFH has only QN, so the chains
+invert.
+
+RTL clock gates sit behind ``prn_clock_gate`` (an ICG whose SE comes from
+``scan_en``) on the free-list banks, the write-data registers of both memories,
+the AXI data registers and the pipeline stages that hold no valid group. We keep
+them to tens, one per bank or register group.
+
+Timing plan
+===========
+
+Port budgets
+------------
+
+The limits give each interface an external share of its period. The table
+gives the external delay and what is left inside the block after the setup
+uncertainty, before OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Path
+     - Share
+     - External at 1.2987 ns
+     - Internal at 1.2987 ns
+     - External at 1.25 ns
+     - Internal at 1.25 ns
+   * - ``dec_*`` in
+     - 45%
+     - 584.4
+     - 675.3
+     - 562.5
+     - 648.5
+   * - ``dec_ready`` out
+     - 50%
+     - 649.4
+     - 610.4
+     - 625.0
+     - 586.0
+   * - ``disp_*`` out
+     - 45%
+     - 584.4
+     - 675.3
+     - 562.5
+     - 648.5
+   * - ``rob_*``, ``wb_*`` in
+     - 55%
+     - 714.3
+     - 545.4
+     - 687.5
+     - 523.5
+   * - ``rob_commit_ready`` out
+     - 50%
+     - 649.4
+     - 610.4
+     - 625.0
+     - 586.0
+   * - ``axi_*`` in and out (``clk_axi``)
+     - 40%
+     - 1039.0
+     - 1480.4
+     - 1000.0
+     - 1422.0
+
+All figures are in ps. The writeback and ``rob_commit_ready`` budgets are
+ours, since the execution units sit as far away as the reorder buffer. Inputs
+are driven by BUFx4_ASAP7_75t_L and outputs see 4 fF. In shift mode each port
+has 30% of 10 ns.
+
+The ports are built to these budgets:
+
+* Decode fields go straight into flops. Only ``dec_ready``'s next value uses
+  the raw demand (a popcount of eight bits and a compare) at 45%.
+* ``disp_*``, ``dec_ready`` and ``rob_commit_ready`` come from flops, the two
+  readies through one gate with the synchronized reset.
+* The flush check in the flush cycle is shallow. It is a 64:1 mux of the
+  checkpoint flops and compares with the registered head and tail, in 545 ps
+  or 523 ps.
+* The group on ``disp_*`` in a flush cycle is not withdrawn, because 55% in
+  and 45% out leave no time.
+
+SRAM paths
+----------
+
+The history read at commit and in the walk, and the checkpoint read at a
+restore, start from the SRAM's 240 ps clock to data (an estimate on the typical
+view) and end in a register next to the macro. The result is used a cycle
+later. The writes are driven from registers next to the macros, which are the
+clock-gated write-data registers.
+
+RTL freeze
+----------
+
+The RTL stays frozen for the 800 MHz ECO, so paths are fixed in the RTL until
+placed timing at SS, with scan flops, clock gates, derates and uncertainty in,
+is within 5% of 1.25 ns, that is -62.5 ps or better against 1.25 ns. The slack
+at 1.2987 ns is reported beside it. A gate at 5% of 1.2987 ns would have
+allowed -60 ps there, which is -109 ps at 1.25 ns, and the ECO rounds cannot
+recover that.
+
+Vt plan and ECO headroom
+========================
+
+* The 770 MHz base is built LVT first, with SLVT on at most 15% of the cells
+  and a final utilization near 60%.
+* The ECO rounds may resize, swap Vt up to the 28% cap, buffer, and move at
+  most 3% of the standard cells. The 13 points between 15% and 28% are about
+  6,500 cells that can still go to SLVT, and 3% is about 1,500 cells that may
+  move.
+* SLVT gains about 15% a stage at SS. A path of about 1 ns of logic that is
+  62.5 ps short needs roughly 40% of its stages in SLVT, some 17 cells. The
+  6,500 cells cover several hundred such paths, which leaves room for the
+  slack that routing takes after the placed gate.
+* The RTL, macros, pins, power grid and clock tree structure stay as they are
+  in each round, though clock buffers may be resized.
+
+Names fixed by the limits
+=========================
+
+The level is ``narva_prn``, with the clocks ``clk_core`` and ``clk_axi`` and the
+modes ``func`` and ``shift``. The port prefixes are ``dec_``, ``disp_``,
+``rob_``, ``wb_``, ``axi_`` and ``scan_``. The testbench prints
+``FIGURE group_rate_pct`` and ``FIGURE latency_cycles``, which sign-off reads
+as ``bench_group_rate_pct`` (at least 100) and ``bench_max_latency_cycles``
+(at most 5).
