@@ -1,6 +1,6 @@
 // Narva-PRN predicate rename unit, top level.
 module narva_prn #(
-  parameter NUM_PHYS_PRED = 192
+  parameter NUM_PHYS_PRED = 160
 ) (
   // CLOCKS, RESETS AND TEST
   input  wire         clk_core,
