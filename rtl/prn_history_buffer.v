@@ -51,7 +51,9 @@ module prn_history_buffer (
   end
 
   // SLOT REGISTER FILES
-  // Clearing has the write port whenever it asks; row writes and clears never need it together.
+  // A clear takes the write port of every slot. The only row write it can meet is that of the group
+  // renamed in a restore's check cycle. The restore squashes that group past the new tail, and its
+  // row is never read.
   wire [5:0] write_address = clear ? clear_row : row_group;
 
   genvar s;

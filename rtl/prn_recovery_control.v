@@ -68,7 +68,9 @@ module prn_recovery_control (
   // FLUSH REGISTERS
   // The flush pins arrive late in the cycle. There they only index the dispatched set and the
   // checkpoint flops; the squash and the start of recovery run in the next cycle from flops. A
-  // flush may not name the group that leaves in its own cycle, nor one that commits in it.
+  // flush may not name the group that leaves in its own cycle, nor one that commits in it. A flush
+  // that names a group squashed by a check in its own cycle finds it already out of the dispatched
+  // set and is dropped as not in flight.
   reg       flush_request;
   reg       flush_walk;
   reg [5:0] flush_group;
