@@ -1,0 +1,1821 @@
+module narva_prn_tb;
+
+  localparam int NUM_PHYS_PRED = 160;
+  localparam int RECORDS = 128;
+  localparam int QUEUE = 16;
+  localparam int CYCLE_LIMIT = 30000;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.2987;
+  logic clk_core = 1'b0;
+  logic clk_axi = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      // Both rising edges are made in one step, to avoid a race between the domains.
+      clk_core = 1'b1;
+      clk_axi = ~clk_axi;
+      #(period_ns * 0.5ns);
+      clk_core = 1'b0;
+      #(period_ns * 0.5ns);
+    end
+  end
+
+  // DESIGN PORTS
+  logic         dec_valid = 1'b0;
+  logic         dec_ready;
+  logic [7:0]   dec_op_valid = '0;
+  logic [7:0]   dec_dst_write = '0;
+  logic [39:0]  dec_dst_index = '0;
+  logic [7:0]   dec_dst_merge = '0;
+  logic [23:0]  dec_src_valid = '0;
+  logic [119:0] dec_src_index = '0;
+  logic [7:0]   dec_flag_read = '0;
+  logic [7:0]   dec_flag_write = '0;
+  logic [7:0]   dec_checkpoint = '0;
+  logic         disp_valid;
+  logic [5:0]   disp_group;
+  logic [7:0]   disp_op_valid;
+  logic [191:0] disp_src_tag;
+  logic [23:0]  disp_src_ready;
+  logic [63:0]  disp_old_tag;
+  logic [7:0]   disp_merge_ready;
+  logic [63:0]  disp_new_tag;
+  logic [55:0]  disp_flag_src_tag;
+  logic [7:0]   disp_flag_src_ready;
+  logic [55:0]  disp_flag_old_tag;
+  logic [55:0]  disp_flag_new_tag;
+  logic         rob_commit_valid = 1'b0;
+  logic         rob_commit_ready;
+  logic [7:0]   rob_commit_mask = '0;
+  logic         rob_flush_valid = 1'b0;
+  logic         rob_flush_walk = 1'b0;
+  logic [5:0]   rob_flush_group = '0;
+  logic [2:0]   rob_flush_slot = '0;
+  logic         rob_flush_keep = 1'b0;
+  logic [3:0]   wb_pred_valid = '0;
+  logic [31:0]  wb_pred_tag = '0;
+  logic [1:0]   wb_flag_valid = '0;
+  logic [13:0]  wb_flag_tag = '0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr = '0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata = '0;
+  logic [3:0]   axi_wstrb = '0;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr = '0;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic [7:0]   scan_out;
+
+  narva_prn dut (
+    .clk_core            (clk_core),
+    .clk_axi             (clk_axi),
+    .rst_core_n          (rst_core_n),
+    .rst_axi_n           (rst_axi_n),
+    .test_mode           (1'b0),
+    .scan_en             (1'b0),
+    .scan_in             (8'h00),
+    .scan_out            (scan_out),
+    .dec_valid           (dec_valid),
+    .dec_ready           (dec_ready),
+    .dec_op_valid        (dec_op_valid),
+    .dec_dst_write       (dec_dst_write),
+    .dec_dst_index       (dec_dst_index),
+    .dec_dst_merge       (dec_dst_merge),
+    .dec_src_valid       (dec_src_valid),
+    .dec_src_index       (dec_src_index),
+    .dec_flag_read       (dec_flag_read),
+    .dec_flag_write      (dec_flag_write),
+    .dec_checkpoint      (dec_checkpoint),
+    .disp_valid          (disp_valid),
+    .disp_group          (disp_group),
+    .disp_op_valid       (disp_op_valid),
+    .disp_src_tag        (disp_src_tag),
+    .disp_src_ready      (disp_src_ready),
+    .disp_old_tag        (disp_old_tag),
+    .disp_merge_ready    (disp_merge_ready),
+    .disp_new_tag        (disp_new_tag),
+    .disp_flag_src_tag   (disp_flag_src_tag),
+    .disp_flag_src_ready (disp_flag_src_ready),
+    .disp_flag_old_tag   (disp_flag_old_tag),
+    .disp_flag_new_tag   (disp_flag_new_tag),
+    .rob_commit_valid    (rob_commit_valid),
+    .rob_commit_ready    (rob_commit_ready),
+    .rob_commit_mask     (rob_commit_mask),
+    .rob_flush_valid     (rob_flush_valid),
+    .rob_flush_walk      (rob_flush_walk),
+    .rob_flush_group     (rob_flush_group),
+    .rob_flush_slot      (rob_flush_slot),
+    .rob_flush_keep      (rob_flush_keep),
+    .wb_pred_valid       (wb_pred_valid),
+    .wb_pred_tag         (wb_pred_tag),
+    .wb_flag_valid       (wb_flag_valid),
+    .wb_flag_tag         (wb_flag_tag),
+    .axi_awvalid         (axi_awvalid),
+    .axi_awready         (axi_awready),
+    .axi_awaddr          (axi_awaddr),
+    .axi_wvalid          (axi_wvalid),
+    .axi_wready          (axi_wready),
+    .axi_wdata           (axi_wdata),
+    .axi_wstrb           (axi_wstrb),
+    .axi_bvalid          (axi_bvalid),
+    .axi_bready          (axi_bready),
+    .axi_bresp           (axi_bresp),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_araddr          (axi_araddr),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp)
+  );
+
+  // REFERENCE MODEL
+  int          model_errors;
+  int          latency_max;
+  int          accepted_count;
+  int          dispatched_count;
+  int          committed_count;
+  int          flush_count;
+  int          reads_checked;
+  int          slverr_in_core_reset;
+  logic [13:8] sticky_expected;
+  logic [13:8] sticky_uncertain;
+  logic        recovery_pending;
+
+  prn_model #(
+    .NUM_PHYS_PRED (NUM_PHYS_PRED)
+  ) model (
+    .clk_core             (clk_core),
+    .clk_axi              (clk_axi),
+    .rst_core_n           (rst_core_n),
+    .rst_axi_n            (rst_axi_n),
+    .dec_valid            (dec_valid),
+    .dec_ready            (dec_ready),
+    .dec_op_valid         (dec_op_valid),
+    .dec_dst_write        (dec_dst_write),
+    .dec_dst_index        (dec_dst_index),
+    .dec_dst_merge        (dec_dst_merge),
+    .dec_src_valid        (dec_src_valid),
+    .dec_src_index        (dec_src_index),
+    .dec_flag_read        (dec_flag_read),
+    .dec_flag_write       (dec_flag_write),
+    .dec_checkpoint       (dec_checkpoint),
+    .disp_valid           (disp_valid),
+    .disp_group           (disp_group),
+    .disp_op_valid        (disp_op_valid),
+    .disp_src_tag         (disp_src_tag),
+    .disp_src_ready       (disp_src_ready),
+    .disp_old_tag         (disp_old_tag),
+    .disp_merge_ready     (disp_merge_ready),
+    .disp_new_tag         (disp_new_tag),
+    .disp_flag_src_tag    (disp_flag_src_tag),
+    .disp_flag_src_ready  (disp_flag_src_ready),
+    .disp_flag_old_tag    (disp_flag_old_tag),
+    .disp_flag_new_tag    (disp_flag_new_tag),
+    .rob_commit_valid     (rob_commit_valid),
+    .rob_commit_ready     (rob_commit_ready),
+    .rob_commit_mask      (rob_commit_mask),
+    .rob_flush_valid      (rob_flush_valid),
+    .rob_flush_walk       (rob_flush_walk),
+    .rob_flush_group      (rob_flush_group),
+    .rob_flush_slot       (rob_flush_slot),
+    .rob_flush_keep       (rob_flush_keep),
+    .wb_pred_valid        (wb_pred_valid),
+    .wb_pred_tag          (wb_pred_tag),
+    .wb_flag_valid        (wb_flag_valid),
+    .wb_flag_tag          (wb_flag_tag),
+    .axi_awvalid          (axi_awvalid),
+    .axi_awready          (axi_awready),
+    .axi_awaddr           (axi_awaddr),
+    .axi_wvalid           (axi_wvalid),
+    .axi_wready           (axi_wready),
+    .axi_wdata            (axi_wdata),
+    .axi_wstrb            (axi_wstrb),
+    .axi_bvalid           (axi_bvalid),
+    .axi_bready           (axi_bready),
+    .axi_bresp            (axi_bresp),
+    .axi_arvalid          (axi_arvalid),
+    .axi_arready          (axi_arready),
+    .axi_araddr           (axi_araddr),
+    .axi_rvalid           (axi_rvalid),
+    .axi_rready           (axi_rready),
+    .axi_rdata            (axi_rdata),
+    .axi_rresp            (axi_rresp),
+    .error_count          (model_errors),
+    .latency_max          (latency_max),
+    .accepted_count       (accepted_count),
+    .dispatched_count     (dispatched_count),
+    .committed_count      (committed_count),
+    .flush_count          (flush_count),
+    .reads_checked        (reads_checked),
+    .slverr_in_core_reset (slverr_in_core_reset),
+    .sticky_expected      (sticky_expected),
+    .sticky_uncertain     (sticky_uncertain),
+    .recovery_pending     (recovery_pending)
+  );
+
+  // BENCH CHECKS
+  int    bench_errors = 0;
+  int    cycle = 0;
+  string test_name = "random";
+
+  function automatic void bench_fail(input string message);
+    bench_errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int chance(input int percent);
+    return int'($urandom_range(0, 99) < percent);
+  endfunction
+
+  // GROUP SHAPES
+  localparam int SHAPE_MIXED = 0;
+  localparam int SHAPE_FLAG_HEAVY = 1;
+  localparam int SHAPE_LIGHT = 2;
+  localparam int SHAPE_EMPTY = 3;
+  localparam int SHAPE_PRED_HEAVY = 4;
+  localparam int SHAPE_SMALL = 5;
+  localparam int SHAPE_QUIET = 6;
+
+  // STIMULUS SETTINGS
+  bit decode_on = 1'b0;
+  int decode_percent = 100;
+  int shape = SHAPE_MIXED;
+  int checkpoint_percent = 30;
+  int reserved_percent = 0;
+  int double_checkpoint_percent = 0;
+  bit commit_on = 1'b0;
+  int commit_distance = 8;
+  int commit_percent = 100;
+  int leak_percent = 0;
+  bit leak_flag = 1'b0;               // leave out a flag writer rather than a predicate writer
+  int writeback_percent = 50;
+  bit writeback_on = 1'b1;
+  bit garbage_on = 1'b0;
+
+  // ACCEPTED GROUPS NOT YET DISPATCHED
+  int       pending_accept     [QUEUE];
+  logic [7:0] pending_op_valid [QUEUE];
+  logic [7:0] pending_pred_writer [QUEUE];
+  logic [7:0] pending_flag_writer [QUEUE];
+  int       pending_checkpoint [QUEUE];
+  int       pending_first = 0;
+  int       pending_next = 0;
+
+  // DISPATCHED GROUPS IN FLIGHT
+  int         rob_id          [RECORDS];
+  int         rob_dispatch    [RECORDS];
+  logic [7:0] rob_kept        [RECORDS];
+  logic [7:0] rob_pred_writer [RECORDS];
+  logic [7:0] rob_flag_writer [RECORDS];
+  logic [7:0] rob_pred_done   [RECORDS];
+  logic [7:0] rob_flag_done   [RECORDS];
+  int         rob_pred_tag    [RECORDS][8];
+  int         rob_flag_tag    [RECORDS][8];
+  int         rob_checkpoint  [RECORDS];
+  int         rob_oldest = 0;
+  int         rob_next = 0;
+  int         squashed_checkpoint [64];
+
+  // FLUSH REQUESTS FROM THE TESTS
+  localparam int PICK_YOUNGEST = 0;
+  localparam int PICK_RANDOM = 1;
+  localparam int PICK_OLDEST = 2;
+  localparam int PICK_SECOND = 3;
+
+  bit flush_request = 1'b0;
+  bit request_walk = 1'b0;
+  int request_pick = PICK_RANDOM;
+  int request_keep = 2;               // 0, 1 or 2 for either
+  int request_slot = -1;              // -1 for any
+  int request_min_age = 1;            // cycles since the target left dispatch
+  bit request_with_commit = 1'b0;
+  bit request_raw = 1'b0;             // drive the fields below as they are
+  bit raw_walk = 1'b0;
+  int raw_group = 0;
+  int raw_slot = 0;
+  bit raw_keep = 1'b0;
+
+  bit flush_apply = 1'b0;             // the driven flush squashes
+  int flush_target = 0;
+  int flush_first_slot = 0;
+  int last_flush_rows = 0;
+  int recovery_target = -1;
+  int recovery_target_slot = 0;
+  bit recovering = 1'b0;
+  bit recovering_walk = 1'b0;
+  int recovery_start = 0;
+  int reset_hold = 0;
+  bit flushed_before = 1'b0;
+  bit group_held = 1'b0;
+  bit rob_commit_valid_next = 1'b0;
+  bit raw_commit_request = 1'b0;
+  logic [7:0] raw_commit_mask = '0;
+
+  // GROUP GENERATION
+  function automatic int entry_pick();
+    return chance(50) ? $urandom_range(0, 3) : $urandom_range(0, 16);
+  endfunction
+
+  task automatic new_group();
+    int writers;
+    int checkpoint_slot;
+    logic [7:0] op_valid;
+    logic [7:0] checkpoints;
+
+    op_valid = '0;
+    for (int s = 0; s < 8; s++) begin
+      // junk in unqualified fields
+      dec_dst_write[s] <= 1'($urandom);
+      dec_dst_index[5*s +: 5] <= 5'($urandom);
+      dec_dst_merge[s] <= 1'($urandom);
+      dec_flag_read[s] <= 1'($urandom);
+      dec_flag_write[s] <= 1'($urandom);
+      for (int j = 0; j < 3; j++) begin
+        dec_src_valid[3*s+j] <= 1'($urandom);
+        dec_src_index[5*(3*s+j) +: 5] <= 5'($urandom);
+      end
+    end
+
+    case (shape)
+      SHAPE_EMPTY: op_valid = '0;
+      SHAPE_FLAG_HEAVY, SHAPE_PRED_HEAVY: op_valid = 8'hff;
+      SHAPE_QUIET: op_valid = 8'($urandom);
+      default: for (int s = 0; s < 8; s++) op_valid[s] = chance(90);
+    endcase
+
+    writers = 0;
+    for (int s = 0; s < 8; s++) begin
+      bit pred_write;
+      bit flag_write;
+      if (!op_valid[s])
+        continue;
+      case (shape)
+        SHAPE_FLAG_HEAVY: begin
+          pred_write = chance(30);
+          flag_write = 1'b1;
+        end
+        SHAPE_PRED_HEAVY: begin
+          pred_write = 1'b1;
+          flag_write = chance(10);
+        end
+        SHAPE_LIGHT: begin
+          pred_write = chance(12);
+          flag_write = chance(8);
+        end
+        SHAPE_SMALL: begin
+          pred_write = writers < 2 && chance(30);
+          flag_write = writers < 2 && chance(20);
+        end
+        SHAPE_QUIET: begin
+          pred_write = 1'b0;
+          flag_write = 1'b0;
+        end
+        default: begin
+          pred_write = chance(55);
+          flag_write = chance(25);
+        end
+      endcase
+      writers += int'(pred_write) + int'(flag_write);
+      dec_dst_write[s] <= pred_write;
+      if (pred_write)
+        dec_dst_index[5*s +: 5] <= 5'(chance(reserved_percent) ? $urandom_range(17, 31) : entry_pick());
+      dec_flag_write[s] <= flag_write;
+      dec_flag_read[s] <= 1'(chance(shape == SHAPE_FLAG_HEAVY ? 60 : 35));
+      for (int j = 0; j < 3; j++) begin
+        bit source_valid = 1'(chance(60));
+        dec_src_valid[3*s+j] <= source_valid;
+        if (source_valid)
+          dec_src_index[5*(3*s+j) +: 5] <= 5'(chance(reserved_percent) ? $urandom_range(17, 31) : entry_pick());
+      end
+    end
+
+    // one checkpoint per group
+    checkpoints = 8'($urandom) & ~op_valid;
+    if (op_valid != 0 && chance(checkpoint_percent)) begin
+      do checkpoint_slot = $urandom_range(0, 7); while (!op_valid[checkpoint_slot]);
+      checkpoints[checkpoint_slot] = 1'b1;
+      if (chance(double_checkpoint_percent) && checkpoint_slot < 7 && op_valid[7])
+        checkpoints[7] = 1'b1;
+    end
+    dec_checkpoint <= checkpoints;
+    dec_op_valid <= op_valid;
+    dec_valid <= 1'b1;
+  endtask
+
+  task automatic junk_link();
+    dec_valid <= 1'b0;
+    dec_op_valid <= 8'($urandom);
+    dec_dst_write <= 8'($urandom);
+    dec_dst_index <= {$urandom, 8'($urandom)};
+    dec_dst_merge <= 8'($urandom);
+    dec_src_valid <= 24'($urandom);
+    dec_src_index <= {$urandom, $urandom, $urandom, 24'($urandom)};
+    dec_flag_read <= 8'($urandom);
+    dec_flag_write <= 8'($urandom);
+    dec_checkpoint <= 8'($urandom);
+  endtask
+
+  // demand of the link group
+  function automatic logic [7:0] link_pred_writers();
+    logic [7:0] writers;
+    for (int s = 0; s < 8; s++)
+      writers[s] = dec_op_valid[s] && dec_dst_write[s] && dec_dst_index[5*s +: 5] < 17;
+    return writers;
+  endfunction
+
+  function automatic int link_checkpoint();
+    for (int s = 0; s < 8; s++)
+      if (dec_op_valid[s] && dec_checkpoint[s])
+        return s;
+    return -1;
+  endfunction
+
+  // RECORD KEEPING
+  function automatic int rob_count();
+    return rob_next - rob_oldest;
+  endfunction
+
+  function automatic int find_record(input int id);
+    for (int seq = rob_oldest; seq < rob_next; seq++)
+      if (rob_id[seq % RECORDS] == id)
+        return seq;
+    return -1;
+  endfunction
+
+  function automatic void clear_agent();
+    pending_first = 0;
+    pending_next = 0;
+    rob_oldest = 0;
+    rob_next = 0;
+    recovering = 1'b0;
+    recovering_walk = 1'b0;
+    recovery_target = -1;
+    group_held = 1'b0;
+    for (int id = 0; id < 64; id++)
+      squashed_checkpoint[id] = -1;
+  endfunction
+
+  function automatic void record_dispatch();
+    int p;
+    int r;
+    if (pending_first == pending_next)
+      return;
+    p = pending_first % QUEUE;
+    pending_first++;
+    r = rob_next % RECORDS;
+    rob_next++;
+    rob_id[r] = int'(disp_group);
+    rob_dispatch[r] = cycle;
+    rob_kept[r] = pending_op_valid[p];
+    rob_pred_writer[r] = pending_pred_writer[p];
+    rob_flag_writer[r] = pending_flag_writer[p];
+    rob_pred_done[r] = '0;
+    rob_flag_done[r] = '0;
+    rob_checkpoint[r] = pending_checkpoint[p];
+    for (int s = 0; s < 8; s++) begin
+      rob_pred_tag[r][s] = int'(disp_new_tag[8*s +: 8]);
+      rob_flag_tag[r][s] = int'(disp_flag_new_tag[7*s +: 7]);
+    end
+  endfunction
+
+  // squash bookkeeping
+  function automatic void apply_flush();
+    int r;
+    for (int seq = flush_target + ((flush_first_slot > 0) ? 1 : 0); seq < rob_next; seq++)
+      squashed_checkpoint[rob_id[seq % RECORDS]] = rob_checkpoint[seq % RECORDS];
+    while (pending_next > pending_first && pending_accept[(pending_next - 1) % QUEUE] >= cycle - 4)
+      pending_next--;
+    rob_next = flush_target + ((flush_first_slot > 0) ? 1 : 0);
+    if (flush_first_slot > 0) begin
+      r = flush_target % RECORDS;
+      for (int s = flush_first_slot; s < 8; s++) begin
+        rob_kept[r][s] = 1'b0;
+        rob_pred_writer[r][s] = 1'b0;
+        rob_flag_writer[r][s] = 1'b0;
+      end
+      if (rob_checkpoint[r] >= flush_first_slot)
+        rob_checkpoint[r] = -1;
+    end
+    recovery_target = flush_target;
+    recovery_target_slot = flush_first_slot;
+  endfunction
+
+  // OBSERVATION OF ONE CYCLE
+  task automatic observe();
+    bit accepted;
+    bit flushed;
+    bit dropping;
+
+    accepted = dec_valid && dec_ready;
+    flushed = rob_flush_valid && flush_apply;
+    dropping = flushed || flushed_before;
+    flushed_before = flushed;
+
+    if (accepted) begin
+      int p = pending_next % QUEUE;
+      pending_next++;
+      pending_accept[p] = cycle;
+      pending_op_valid[p] = dec_op_valid;
+      pending_pred_writer[p] = link_pred_writers();
+      pending_flag_writer[p] = dec_op_valid & dec_flag_write;
+      pending_checkpoint[p] = link_checkpoint();
+      group_held = 1'b0;
+    end
+
+    if (rob_commit_valid && rob_commit_ready && rob_count() > 0)
+      rob_oldest++;
+
+    if (disp_valid === 1'b1 && !dropping) begin
+      while (pending_next > pending_first && pending_accept[pending_first % QUEUE] < cycle - 4)
+        pending_first++;
+      record_dispatch();
+    end
+
+    // A flush that lands during a recovery turns it into a walk.
+    if (flushed) begin
+      apply_flush();
+      recovering_walk = recovering || rob_flush_walk;
+      recovering = 1'b1;
+      recovery_start = cycle;
+    end else if (recovering && cycle >= recovery_start + 2) begin
+      if (recovering_walk ? rob_commit_ready === 1'b1 : (dec_ready === 1'b1 || cycle >= recovery_start + 6)) begin
+        recovering = 1'b0;
+        recovering_walk = 1'b0;
+      end
+    end
+  endtask
+
+  // DRIVE OF THE NEXT CYCLE
+  task automatic drive_flush(output bit flushing);
+    int candidates [RECORDS];
+    int count;
+    int seq;
+    int r;
+    int keep;
+    int slot;
+    int first_slot;
+    bit apply;
+
+    flushing = 1'b0;
+    rob_flush_valid <= 1'b0;
+    rob_flush_walk <= 1'($urandom);
+    rob_flush_group <= 6'($urandom);
+    rob_flush_slot <= 3'($urandom);
+    rob_flush_keep <= 1'($urandom);
+    flush_apply <= 1'b0;
+    if (!flush_request)
+      return;
+
+    if (request_raw) begin
+      rob_flush_valid <= 1'b1;
+      rob_flush_walk <= raw_walk;
+      rob_flush_group <= 6'(raw_group);
+      rob_flush_slot <= 3'(raw_slot);
+      rob_flush_keep <= raw_keep;
+      flush_request = 1'b0;
+      flushing = 1'b1;
+      return;
+    end
+
+    // eligible targets
+    count = 0;
+    for (seq = rob_oldest; seq < rob_next; seq++) begin
+      if (cycle + 1 - rob_dispatch[seq % RECORDS] < request_min_age)
+        continue;
+      if (!request_walk && rob_checkpoint[seq % RECORDS] < 0)
+        continue;
+      if (seq == rob_oldest && rob_commit_valid_next && request_with_commit)
+        continue;
+      candidates[count] = seq;
+      count++;
+    end
+    if (count == 0)
+      return;
+    case (request_pick)
+      PICK_YOUNGEST: seq = candidates[count - 1];
+      PICK_OLDEST: seq = candidates[0];
+      PICK_SECOND: seq = candidates[(count > 1) ? 1 : 0];
+      default: seq = candidates[$urandom_range(0, count - 1)];
+    endcase
+    r = seq % RECORDS;
+
+    if (!request_walk) begin
+      keep = 1;
+      slot = rob_checkpoint[r];
+    end else begin
+      keep = (request_keep == 2) ? int'($urandom_range(0, 1)) : request_keep;
+      slot = (request_slot >= 0) ? request_slot : int'($urandom_range(0, 7));
+    end
+    first_slot = keep ? slot + 1 : 0;
+
+    // older flush point wins
+    apply = !recovering || recovery_target < rob_oldest
+            || (seq - rob_oldest) * 8 + first_slot < (recovery_target - rob_oldest) * 8 + recovery_target_slot;
+
+    rob_flush_valid <= 1'b1;
+    rob_flush_walk <= request_walk;
+    rob_flush_group <= 6'(rob_id[r]);
+    rob_flush_slot <= 3'(slot);
+    rob_flush_keep <= 1'(keep);
+    flush_apply <= apply;
+    flush_request = 1'b0;
+    flushing = 1'b1;
+    if (apply) begin
+      flush_target = seq;
+      flush_first_slot = first_slot;
+      last_flush_rows = rob_next - seq;
+    end
+  endtask
+
+  task automatic drive_commit();
+    int r;
+    logic [7:0] live;
+    logic [7:0] mask;
+    logic [7:0] leak;
+
+    rob_commit_valid_next = 1'b0;
+    if (raw_commit_request) begin
+      raw_commit_request = 1'b0;
+      rob_commit_valid <= 1'b1;
+      rob_commit_mask <= raw_commit_mask;
+      return;
+    end
+    if (commit_on && rob_count() > 0 && chance(commit_percent)) begin
+      r = rob_oldest % RECORDS;
+      if (cycle + 1 - rob_dispatch[r] >= commit_distance)
+        rob_commit_valid_next = 1'b1;
+    end
+    if (!rob_commit_valid_next) begin
+      rob_commit_valid <= 1'b0;
+      rob_commit_mask <= 8'($urandom);
+      return;
+    end
+    r = rob_oldest % RECORDS;
+    live = rob_pred_writer[r] | rob_flag_writer[r];
+    mask = rob_kept[r] | (8'($urandom) & ~live);
+    leak = leak_flag ? rob_flag_writer[r] & ~rob_pred_writer[r] : rob_pred_writer[r] & ~rob_flag_writer[r];
+    if (leak != 0 && chance(leak_percent)) begin
+      int s;
+      do s = $urandom_range(0, 7); while (!leak[s]);
+      mask[s] = 1'b0;
+    end
+    rob_commit_valid <= 1'b1;
+    rob_commit_mask <= mask;
+  endtask
+
+  task automatic drive_writebacks();
+    int seq;
+    int r;
+    int s;
+    logic [3:0] pred_valid;
+    logic [1:0] flag_valid;
+    logic [31:0] pred_tags;
+    logic [13:0] flag_tags;
+
+    pred_valid = '0;
+    flag_valid = '0;
+    pred_tags = $urandom;
+    flag_tags = 14'($urandom);
+    if (writeback_on && rob_count() > 0) begin
+      for (int port = 0; port < 4; port++) begin
+        if (!chance(writeback_percent))
+          continue;
+        seq = rob_oldest + $urandom_range(0, rob_count() - 1);
+        r = seq % RECORDS;
+        s = $urandom_range(0, 7);
+        if (!rob_pred_writer[r][s] || rob_pred_done[r][s])
+          continue;
+        rob_pred_done[r][s] = 1'b1;
+        pred_valid[port] = 1'b1;
+        pred_tags[8*port +: 8] = 8'(rob_pred_tag[r][s]);
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (!chance(writeback_percent))
+          continue;
+        seq = rob_oldest + $urandom_range(0, rob_count() - 1);
+        r = seq % RECORDS;
+        s = $urandom_range(0, 7);
+        if (!rob_flag_writer[r][s] || rob_flag_done[r][s])
+          continue;
+        rob_flag_done[r][s] = 1'b1;
+        flag_valid[port] = 1'b1;
+        flag_tags[7*port +: 7] = 7'(rob_flag_tag[r][s]);
+      end
+    end
+    wb_pred_valid <= pred_valid;
+    wb_pred_tag <= pred_tags;
+    wb_flag_valid <= flag_valid;
+    wb_flag_tag <= flag_tags;
+  endtask
+
+  task automatic drive_garbage();
+    rob_commit_valid <= 1'($urandom);
+    rob_commit_mask <= 8'($urandom);
+    rob_flush_valid <= 1'($urandom);
+    rob_flush_walk <= 1'($urandom);
+    rob_flush_group <= 6'($urandom);
+    rob_flush_slot <= 3'($urandom);
+    rob_flush_keep <= 1'($urandom);
+    wb_pred_valid <= 4'($urandom);
+    wb_pred_tag <= $urandom;
+    wb_flag_valid <= 2'($urandom);
+    wb_flag_tag <= 14'($urandom);
+    flush_apply <= 1'b0;
+  endtask
+
+  // CORE-DOMAIN AGENT
+  always @(posedge clk_core) begin
+    bit flushing;
+    bit flushed_now;
+
+    cycle = cycle + 1;
+    flushed_now = rob_flush_valid === 1'b1;
+    observe();
+
+    // restart with the renamer
+    if (rst_core_n !== 1'b1)
+      reset_hold = 3;
+    if (reset_hold > 0) begin
+      reset_hold--;
+      clear_agent();
+      rob_commit_valid_next = 1'b0;
+    end
+
+    if (garbage_on) begin
+      drive_garbage();
+      junk_link();
+      group_held = 1'b0;
+    end else begin
+      // hold a refused group
+      if (group_held && flushed_now && chance(50))
+        group_held = 1'b0;
+      if (!group_held) begin
+        if (decode_on && chance(decode_percent)) begin
+          new_group();
+          group_held = 1'b1;
+        end else begin
+          junk_link();
+        end
+      end
+
+      if (reset_hold == 0)
+        drive_commit();
+      else
+        rob_commit_valid <= 1'b0;
+      drive_flush(flushing);
+      if (flushing && !request_with_commit && rob_commit_valid_next)
+        rob_commit_valid <= 1'b0;
+      drive_writebacks();
+    end
+  end
+
+  // AXI4-LITE MASTER
+  bit axi_abort = 1'b0;
+  int rready_percent = 100;
+  int bready_percent = 100;
+  int axi_gap = 2;
+
+  // Task threads can resume after the edge's non-blocking updates, so the master neither drives nor samples at a
+  // clk_axi rise. It acts at the falling core edge just before each rise, and samples 1 ps after driving so that
+  // a ready that follows valid is seen.
+  task automatic axi_cycle();
+    do @(negedge clk_core); while (clk_axi !== 1'b0);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    logic ready;
+    data = '0;
+    response = 2'b11;
+    axi_cycle();
+    repeat ($urandom_range(0, axi_gap)) axi_cycle();
+    if (axi_abort)
+      return;
+
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    forever begin
+      #1ps;
+      if (axi_abort || axi_arready === 1'b1)
+        break;
+      axi_cycle();
+    end
+    axi_cycle();
+    if (axi_abort)
+      return;
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'($urandom);
+
+    forever begin
+      ready = 1'(chance(rready_percent));
+      axi_rready = ready;
+      #1ps;
+      if (axi_abort)
+        return;
+      if (axi_rvalid === 1'b1 && ready) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        break;
+      end
+      axi_cycle();
+    end
+    axi_cycle();
+    if (!axi_abort)
+      axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response);
+    logic ready;
+    response = 2'b11;
+    axi_cycle();
+    repeat ($urandom_range(0, axi_gap)) axi_cycle();
+    if (axi_abort)
+      return;
+
+    fork
+      begin
+        if (order == 2)
+          repeat ($urandom_range(1, 3)) axi_cycle();
+        if (!axi_abort) begin
+          axi_awvalid = 1'b1;
+          axi_awaddr = address;
+          forever begin
+            #1ps;
+            if (axi_abort || axi_awready === 1'b1)
+              break;
+            axi_cycle();
+          end
+          axi_cycle();
+          if (!axi_abort) begin
+            axi_awvalid = 1'b0;
+            axi_awaddr = 12'($urandom);
+          end
+        end
+      end
+      begin
+        if (order == 1)
+          repeat ($urandom_range(1, 3)) axi_cycle();
+        if (!axi_abort) begin
+          axi_wvalid = 1'b1;
+          axi_wdata = data;
+          axi_wstrb = strobe;
+          forever begin
+            #1ps;
+            if (axi_abort || axi_wready === 1'b1)
+              break;
+            axi_cycle();
+          end
+          axi_cycle();
+          if (!axi_abort) begin
+            axi_wvalid = 1'b0;
+            axi_wdata = $urandom;
+          end
+        end
+      end
+    join
+    if (axi_abort)
+      return;
+
+    forever begin
+      ready = 1'(chance(bready_percent));
+      axi_bready = ready;
+      #1ps;
+      if (axi_abort)
+        return;
+      if (axi_bvalid === 1'b1 && ready) begin
+        response = axi_bresp;
+        break;
+      end
+      axi_cycle();
+    end
+    axi_cycle();
+    if (!axi_abort)
+      axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_quiet_master();
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_rready = 1'b0;
+    axi_bready = 1'b0;
+  endtask
+
+  // REGISTER ADDRESSES
+  localparam logic [11:0] CONFIG = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] PRED_FREE = 12'h008;
+  localparam logic [11:0] FLAG_FREE = 12'h00c;
+  localparam logic [11:0] IN_FLIGHT = 12'h010;
+  localparam logic [11:0] PRED_MAP = 12'h100;
+  localparam logic [11:0] FLAG_MAP = 12'h180;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+
+  // TEST STEPS
+  task automatic step(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_recovery();
+    int start = cycle;
+    step(2);
+    while ((recovering || recovery_pending) && cycle < start + 400)
+      step(1);
+  endtask
+
+  // stop decode, empty the pipeline
+  task automatic stop_decode();
+    int start = cycle;
+    decode_on = 1'b0;
+    while (group_held && cycle < start + 2000)
+      step(1);
+    step(6);
+  endtask
+
+  // retire every group
+  task automatic drain();
+    int start = cycle;
+    int distance = commit_distance;
+    int percent = commit_percent;
+    stop_decode();
+    wait_recovery();
+    commit_on = 1'b1;
+    commit_distance = 0;
+    commit_percent = 100;
+    while (rob_count() > 0 && cycle < start + 3000)
+      step(1);
+    commit_on = 1'b0;
+    commit_distance = distance;
+    commit_percent = percent;
+    step(4);
+  endtask
+
+  // settle every register
+  task automatic quiesce();
+    stop_decode();
+    wait_recovery();
+    commit_on = 1'b0;
+    writeback_on = 1'b0;
+    step(12);
+    writeback_on = 1'b1;
+  endtask
+
+  task automatic read_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    writeback_on = 1'b0;
+    axi_read(CONFIG, data, response);
+    axi_read(STATUS, data, response);
+    axi_read(PRED_FREE, data, response);
+    axi_read(FLAG_FREE, data, response);
+    axi_read(IN_FLIGHT, data, response);
+    for (int i = 0; i < 17; i++)
+      axi_read(PRED_MAP + 12'(4 * i), data, response);
+    axi_read(FLAG_MAP, data, response);
+    writeback_on = 1'b1;
+  endtask
+
+  task automatic check_status(input logic [13:8] expected);
+    logic [31:0] data;
+    logic [1:0] response;
+    writeback_on = 1'b0;
+    axi_read(STATUS, data, response);
+    writeback_on = 1'b1;
+    if (response !== OKAY || (data[13:8] & ~sticky_uncertain) !== (expected & ~sticky_uncertain))
+      bench_fail($sformatf("STATUS %h (resp %0d), expected causes %b", data, response, expected));
+  endtask
+
+  task automatic clear_status(input logic [5:0] mask);
+    logic [1:0] response;
+    axi_write(STATUS, {18'd0, mask, 8'd0}, 4'b0010, $urandom_range(0, 2), response);
+    if (response !== OKAY)
+      bench_fail($sformatf("STATUS clear answered %0d", response));
+  endtask
+
+  task automatic flush(input bit walk, input int pick, input int keep, input int slot);
+    int start = cycle;
+    request_walk = walk;
+    request_pick = pick;
+    request_keep = keep;
+    request_slot = slot;
+    request_raw = 1'b0;
+    flush_request = 1'b1;
+    while (flush_request && cycle < start + 300)
+      step(1);
+
+    // fall back to a walk
+    if (flush_request && !walk) begin
+      request_walk = 1'b1;
+      while (flush_request && cycle < start + 600)
+        step(1);
+    end
+    if (flush_request) begin
+      bench_fail("no group to flush");
+      flush_request = 1'b0;
+    end
+  endtask
+
+  task automatic raw_flush(input bit walk, input int group, input int slot, input bit keep);
+    request_raw = 1'b1;
+    raw_walk = walk;
+    raw_group = group;
+    raw_slot = slot;
+    raw_keep = keep;
+    flush_request = 1'b1;
+    step(1);
+    step(1);
+    request_raw = 1'b0;
+  endtask
+
+  task automatic traffic(input int cycles);
+    decode_on = 1'b1;
+    commit_on = 1'b1;
+    step(cycles);
+  endtask
+
+  task automatic defaults();
+    decode_on = 1'b1;
+    decode_percent = 100;
+    shape = SHAPE_MIXED;
+    checkpoint_percent = 30;
+    reserved_percent = 0;
+    double_checkpoint_percent = 0;
+    commit_on = 1'b1;
+    commit_distance = 8;
+    commit_percent = 100;
+    leak_percent = 0;
+    writeback_percent = 50;
+    request_min_age = 1;
+    request_with_commit = 1'b0;
+  endtask
+
+  // RESETS
+  // Each pin is held low for exactly its minimum, four rising edges of its own clock.
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // The master gives up its transfer one core cycle ahead of the pin, so that no handshake falls in the reset.
+  task automatic axi_reset_pulse();
+    axi_abort = 1'b1;
+    @(negedge clk_core);
+    axi_quiet_master();
+    @(negedge clk_core);
+    rst_axi_n = 1'b0;
+    repeat (4) @(posedge clk_axi);
+    @(negedge clk_core);
+    rst_axi_n = 1'b1;
+    axi_abort = 1'b0;
+  endtask
+
+  // TESTS
+  localparam int WORKLOAD_DISTANCE = 8;
+  localparam int FLAG_HEAVY_DISTANCE = 6;
+
+  real measured_rate;
+
+  task automatic measure_rate(input int cycles, input string figure);
+    int first_accepted;
+    int first_cycle;
+    real rate;
+    step(150);
+    first_accepted = accepted_count;
+    first_cycle = cycle;
+    step(cycles);
+    rate = 100.0 * real'(accepted_count - first_accepted) / real'(cycle - first_cycle);
+    $display("FIGURE %s %0.1f", figure, rate);
+    measured_rate = rate;
+  endtask
+
+  task automatic test_workload();
+    defaults();
+    commit_distance = WORKLOAD_DISTANCE;
+    checkpoint_percent = 20;
+    writeback_percent = 70;
+    measure_rate(2400, "group_rate_pct");
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_flag_heavy();
+    defaults();
+    shape = SHAPE_FLAG_HEAVY;
+    commit_distance = FLAG_HEAVY_DISTANCE;
+    writeback_percent = 80;
+    measure_rate(1500, "flag_group_rate_pct");
+    if (measured_rate < 100.0)
+      bench_fail($sformatf("eight flag writers a group at commit distance %0d sustain only %0.1f%%",
+                           FLAG_HEAVY_DISTANCE, measured_rate));
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_random();
+    defaults();
+    decode_percent = 75;
+    commit_percent = 75;
+    checkpoint_percent = 40;
+    for (int round = 0; round < 36; round++) begin
+      shape = (round % 6 == 5) ? SHAPE_EMPTY : $urandom_range(0, 5);
+      commit_distance = $urandom_range(1, 16);
+      request_min_age = $urandom_range(1, 6);
+      request_with_commit = 1'(chance(30));
+      traffic($urandom_range(20, 70));
+      if (chance(50))
+        flush(1'b0, PICK_RANDOM, 1, -1);
+      else
+        flush(1'b1, PICK_RANDOM, 2, -1);
+      wait_recovery();
+    end
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_restore();
+    defaults();
+    checkpoint_percent = 100;
+    commit_distance = 14;
+
+    // target ages 1 to 6
+    for (int age = 1; age <= 6; age++) begin
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        request_min_age = age;
+        traffic(25);
+        flush(1'b0, PICK_YOUNGEST, 1, -1);
+        wait_recovery();
+      end
+    end
+
+    // sparse decode
+    decode_percent = 35;
+    for (int round = 0; round < 24; round++) begin
+      request_min_age = 1;
+      traffic($urandom_range(8, 30));
+      flush(1'b0, PICK_RANDOM, 1, -1);
+      wait_recovery();
+    end
+
+    // commit in the flush cycle
+    decode_percent = 100;
+    commit_distance = 2;
+    request_with_commit = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      traffic(20);
+      flush(1'b0, PICK_SECOND, 1, -1);
+      wait_recovery();
+    end
+    request_with_commit = 1'b0;
+
+    // same group twice, then older
+    commit_distance = 30;
+    for (int round = 0; round < 4; round++) begin
+      traffic(30);
+      flush(1'b0, PICK_YOUNGEST, 1, -1);
+      wait_recovery();
+      decode_on = 1'b0;
+      flush(1'b0, PICK_YOUNGEST, 1, -1);
+      wait_recovery();
+      flush(1'b0, PICK_OLDEST, 1, -1);
+      wait_recovery();
+    end
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  // flush during recovery
+  task automatic overlap(input bit first_walk, input int first_pick, input bit second_walk, input int second_pick,
+                         input int second_keep, input int gap);
+    flush(first_walk, first_pick, 1, -1);
+    step(gap - 1);
+    flush(second_walk, second_pick, second_keep, -1);
+    wait_recovery();
+  endtask
+
+  task automatic test_walk();
+    logic [31:0] data;
+    logic [1:0] response;
+    defaults();
+    checkpoint_percent = 50;
+    commit_distance = 12;
+
+    // walks and partial walks
+    for (int round = 0; round < 16; round++) begin
+      request_min_age = $urandom_range(1, 5);
+      traffic($urandom_range(15, 40));
+      flush(1'b1, (round % 3 == 0) ? PICK_OLDEST : PICK_RANDOM, round % 3, -1);
+      wait_recovery();
+    end
+
+    // walk across a restored group
+    commit_distance = 40;
+    for (int round = 0; round < 6; round++) begin
+      traffic(30);
+      decode_on = 1'b0;
+      flush(1'b0, PICK_YOUNGEST, 1, -1);
+      wait_recovery();
+      flush(1'b1, (round % 2) ? PICK_OLDEST : PICK_SECOND, 2, -1);
+      wait_recovery();
+    end
+
+    // partial walk, then another
+    for (int round = 0; round < 6; round++) begin
+      traffic(30);
+      flush(1'b1, PICK_YOUNGEST, 1, -1);
+      wait_recovery();
+      flush(1'b1, PICK_RANDOM, 2, -1);
+      wait_recovery();
+    end
+
+    // A flush during a restore comes in the next cycle and is older, because otherwise the outcome is free.
+    commit_distance = 40;
+    for (int round = 0; round < 4; round++) begin
+      traffic(30);
+      overlap(1'b0, PICK_YOUNGEST, 1'b1, PICK_OLDEST, 2, 1);
+      traffic(30);
+      overlap(1'b0, PICK_YOUNGEST, 1'b0, PICK_OLDEST, 1, 1);
+      traffic(30);
+      overlap(1'b1, PICK_YOUNGEST, 1'b1, PICK_OLDEST, 2, 2);
+      traffic(30);
+      overlap(1'b1, PICK_OLDEST, 1'b1, PICK_YOUNGEST, 2, 2);
+      traffic(30);
+      overlap(1'b1, PICK_YOUNGEST, 1'b1, PICK_YOUNGEST, 0, 2);
+
+      // same group, later slot: younger, so ignored
+      traffic(30);
+      flush(1'b1, PICK_OLDEST, 1, 2);
+      step(1);
+      flush(1'b1, PICK_YOUNGEST, 1, 6);
+      wait_recovery();
+    end
+
+    // walks with 64 groups in flight
+    for (int round = 0; round < 2; round++) begin
+      shape = SHAPE_QUIET;
+      commit_on = 1'b0;
+      decode_on = 1'b1;
+      step(90);
+      if (rob_count() + pending_next - pending_first < 60)
+        bench_fail($sformatf("only %0d groups in flight ahead of the full walk", rob_count()));
+      flush(1'b1, PICK_YOUNGEST, 1, round == 0 ? 7 : 3);
+      wait_recovery();
+      step(10);
+      flush(1'b1, PICK_OLDEST, 0, 0);
+      step(2);
+      axi_read(STATUS, data, response);
+      if (data[2:1] !== 2'b11)
+        bench_fail($sformatf("STATUS %h during a walk over %0d rows", data, last_flush_rows));
+      wait_recovery();
+      shape = SHAPE_MIXED;
+      traffic(60);
+    end
+
+    // nearly empty flag list
+    for (int round = 0; round < 2; round++) begin
+      shape = SHAPE_FLAG_HEAVY;
+      commit_on = 1'b0;
+      decode_on = 1'b1;
+      step(60);
+      flush(1'b1, PICK_YOUNGEST, 1, -1);
+      wait_recovery();
+      step(20);
+      shape = SHAPE_MIXED;
+      traffic(60);
+    end
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_lists();
+    defaults();
+    checkpoint_percent = 30;
+
+    // lists run dry
+    for (int round = 0; round < 3; round++) begin
+      shape = (round == 1) ? SHAPE_FLAG_HEAVY : SHAPE_PRED_HEAVY;
+      commit_on = 1'b0;
+      step(60);
+      shape = SHAPE_SMALL;
+      step(40);
+      shape = SHAPE_MIXED;
+      commit_on = 1'b1;
+      commit_distance = 1;
+      commit_percent = 8;
+      decode_percent = 60;
+      for (int phase = 0; phase < 6; phase++) begin
+        shape = $urandom_range(0, 5);
+        step(50);
+      end
+
+      // flush over a waiting group
+      flush(1'b1, PICK_RANDOM, 2, -1);
+      wait_recovery();
+      step(30);
+      flush(1'b0, PICK_RANDOM, 1, -1);
+      wait_recovery();
+      commit_percent = 100;
+      decode_percent = 100;
+      step(80);
+    end
+
+    // idle link, then large groups
+    shape = SHAPE_PRED_HEAVY;
+    commit_on = 1'b0;
+    step(40);
+    commit_on = 1'b1;
+    commit_percent = 20;
+    decode_percent = 30;
+    step(300);
+
+    // 64 groups in flight
+    shape = SHAPE_EMPTY;
+    decode_percent = 100;
+    commit_on = 1'b0;
+    step(90);
+    commit_percent = 10;
+    commit_on = 1'b1;
+    step(200);
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  // youngest matching record
+  function automatic int youngest_record(input int kind);
+    for (int seq = rob_next - 1; seq >= rob_oldest; seq--) begin
+      int r = seq % RECORDS;
+      if (kind == 0 && rob_checkpoint[r] < 0 && seq != rob_oldest)
+        return seq;
+      if (kind == 1 && rob_checkpoint[r] >= 0 && seq != rob_oldest)
+        return seq;
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_error(input int cause, input logic [13:8] previous);
+    quiesce();
+    if (!sticky_expected[cause])
+      bench_fail($sformatf("error cause %0d was not provoked", cause));
+    check_status(sticky_expected);
+    if ((sticky_expected & ~sticky_uncertain) != (previous | (6'd1 << (cause - 8))))
+      bench_fail($sformatf("error causes %b after provoking cause %0d", sticky_expected, cause));
+    clear_status(6'd1 << (cause - 8));
+    step(4);
+    check_status(previous);
+  endtask
+
+  task automatic test_errors();
+    int seq;
+    int reused;
+    logic [13:8] previous;
+    defaults();
+    commit_distance = 20;
+    traffic(60);
+
+    // commit with nothing in flight
+    drain();
+    quiesce();
+    raw_commit_mask = 8'hff;
+    raw_commit_request = 1'b1;
+    step(2);
+    expect_error(10, 6'b0);
+
+    // flush of a group not in flight
+    traffic(40);
+    stop_decode();
+    raw_flush(1'b1, (rob_id[(rob_next - 1) % RECORDS] + 9) % 64, 2, 1'b1);
+    expect_error(8, 6'b0);
+    // Read at a falling edge, the youngest record left in the previous cycle. The flush cycle then finds the next
+    // group on dispatch and the three after it in stages 3, 2 and 1.
+    for (int stage = 0; stage < 4; stage++) begin
+      traffic(30);
+      raw_flush(1'b1, (rob_id[(rob_next - 1) % RECORDS] + 2 + stage) % 64, 0, 1'b0);
+      stop_decode();
+      expect_error(8, 6'b0);
+    end
+
+    // commit and flush of one group
+    traffic(30);
+    commit_on = 1'b0;
+    stop_decode();
+    raw_commit_mask = 8'hff;
+    raw_commit_request = 1'b1;
+    raw_flush(1'b1, rob_id[rob_oldest % RECORDS], 7, 1'b1);
+    expect_error(8, 6'b0);
+
+    // flush during a walk naming a group gone
+    commit_distance = 40;
+    traffic(60);
+    flush(1'b1, PICK_OLDEST, 0, 0);
+    step(1);
+    raw_flush(1'b1, (rob_id[rob_oldest % RECORDS] + 40) % 64, 0, 1'b0);
+    expect_error(8, 6'b0);
+
+    // restores without a checkpoint
+    checkpoint_percent = 50;
+    commit_distance = 30;
+    for (int kind = 0; kind < 3; kind++) begin
+      traffic(40);
+      commit_on = 1'b0;
+      stop_decode();
+      seq = youngest_record(kind == 0 ? 0 : 1);
+      if (seq < 0) begin
+        bench_fail($sformatf("no group for the restore error (%0d in flight)", rob_count()));
+        continue;
+      end
+      if (kind == 0)
+        raw_flush(1'b0, rob_id[seq % RECORDS], $urandom_range(0, 7), 1'b1);
+      else if (kind == 1)
+        raw_flush(1'b0, rob_id[seq % RECORDS], rob_checkpoint[seq % RECORDS], 1'b0);
+      else
+        raw_flush(1'b0, rob_id[seq % RECORDS], (rob_checkpoint[seq % RECORDS] + 1 + $urandom_range(0, 6)) % 8, 1'b1);
+      expect_error(9, 6'b0);
+    end
+
+    // reused group ID
+    for (int round = 0; round < 2; round++) begin
+      drain();
+      checkpoint_percent = 100;
+      commit_distance = 40;
+      traffic(30);
+      flush(1'b0, PICK_SECOND, 1, -1);
+      reused = (rob_id[flush_target % RECORDS] + 1) % 64;
+      checkpoint_percent = 0;
+      wait_recovery();
+      traffic(12);
+      commit_on = 1'b0;
+      stop_decode();
+      seq = find_record(reused);
+      if (seq < 0 || squashed_checkpoint[reused] < 0) begin
+        bench_fail($sformatf("no reused group ID to restore (%0d, seq %0d, squashed %0d, %0d in flight)", reused, seq, squashed_checkpoint[reused], rob_count()));
+        continue;
+      end
+      raw_flush(1'b0, reused, squashed_checkpoint[reused], 1'b1);
+      expect_error(9, 6'b0);
+    end
+    checkpoint_percent = 30;
+
+    // leaky commit masks
+    commit_distance = 4;
+    for (int list = 0; list < 2; list++) begin
+      shape = list ? SHAPE_FLAG_HEAVY : SHAPE_MIXED;
+      leak_flag = list;
+      traffic(20);
+      leak_percent = 100;
+      step(6);
+      leak_percent = 0;
+      expect_error(11, 6'b0);
+    end
+    shape = SHAPE_MIXED;
+
+    // two checkpoints in a group
+    checkpoint_percent = 100;
+    double_checkpoint_percent = 100;
+    traffic(30);
+    double_checkpoint_percent = 0;
+    flush(1'b0, PICK_YOUNGEST, 1, -1);
+    wait_recovery();
+    expect_error(12, 6'b0);
+
+    // reserved indexes
+    reserved_percent = 10;
+    traffic(30);
+    reserved_percent = 0;
+    expect_error(13, 6'b0);
+
+    // partial clears
+    reserved_percent = 10;
+    traffic(20);
+    reserved_percent = 0;
+    drain();
+    quiesce();
+    raw_commit_mask = 8'h00;
+    raw_commit_request = 1'b1;
+    step(2);
+    previous = 6'b100100;
+    quiesce();
+    check_status(previous);
+    begin
+      logic [1:0] response;
+      axi_write(STATUS, 32'h0000_3f00, 4'b1101, 0, response);
+      if (response !== OKAY)
+        bench_fail("STATUS write without lane 1 not answered OKAY");
+    end
+    step(4);
+    check_status(previous);
+    clear_status(6'b000100);
+    step(4);
+    check_status(6'b100000);
+    clear_status(6'b111111);
+    step(4);
+    check_status(6'b0);
+
+    // renaming afterwards
+    defaults();
+    traffic(200);
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_axi();
+    logic [11:0] unmapped [7] = '{12'h014, 12'h0fc, 12'h144, 12'h17c, 12'h184, 12'h200, 12'hffc};
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [11:0] address;
+    defaults();
+    traffic(150);
+    quiesce();
+    read_registers();
+
+    // byte offsets
+    for (int i = 0; i < 8; i++)
+      axi_read(PRED_MAP + 12'(4 * $urandom_range(0, 16) + $urandom_range(1, 3)), data, response);
+
+    // unmapped addresses
+    for (int i = 0; i < 7; i++) begin
+      axi_read(unmapped[i], data, response);
+      axi_write(unmapped[i], $urandom, 4'hf, $urandom_range(0, 2), response);
+      if (response !== SLVERR)
+        bench_fail($sformatf("write to unmapped 0x%03h answered %0d", unmapped[i], response));
+    end
+
+    // read-only registers
+    for (int order = 0; order < 3; order++) begin
+      axi_write(CONFIG, $urandom, 4'hf, order, response);
+      axi_write(PRED_FREE, $urandom, 4'hf, order, response);
+      axi_write(PRED_MAP + 12'(4 * $urandom_range(0, 16)), $urandom, 4'hf, order, response);
+      axi_write(FLAG_MAP, $urandom, 4'hf, order, response);
+      axi_write(IN_FLIGHT, $urandom, 4'hf, order, response);
+      axi_write(STATUS, 32'h0, 4'hf, order, response);
+      if (response !== OKAY)
+        bench_fail("STATUS write not answered OKAY");
+    end
+    read_registers();
+
+    // concurrent transfers, back-pressure
+    rready_percent = 40;
+    bready_percent = 40;
+    for (int round = 0; round < 12; round++) begin
+      address = (round % 2) ? CONFIG : PRED_MAP + 12'(4 * $urandom_range(0, 16));
+      fork
+        axi_read(address, data, response);
+        begin
+          logic [1:0] write_response;
+          axi_write((round % 3) ? STATUS : FLAG_FREE, 32'h0, 4'hf, round % 3, write_response);
+        end
+      join
+    end
+    read_registers();
+    rready_percent = 100;
+    bready_percent = 100;
+
+    // reads during renaming
+    defaults();
+    decode_on = 1'b1;
+    commit_on = 1'b1;
+    for (int round = 0; round < 30; round++) begin
+      axi_read(12'(4 * $urandom_range(0, 4)), data, response);
+      if (response !== OKAY)
+        bench_fail("read during renaming not answered OKAY");
+    end
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  // read across a core reset
+  task automatic read_across_core_reset(input int offset);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      axi_read((offset % 2) ? PRED_FREE : FLAG_FREE, data, response);
+      begin
+        step(offset);
+        core_reset_pulse();
+      end
+    join
+    step(8);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    defaults();
+
+    // mid-traffic, garbage inputs
+    for (int round = 0; round < 6; round++) begin
+      defaults();
+      commit_distance = $urandom_range(2, 20);
+      traffic($urandom_range(40, 120));
+      if (round % 3 == 1)
+        flush(1'b1, PICK_OLDEST, 0, 0);
+      if (round % 3 == 2)
+        flush(1'b0, PICK_RANDOM, 1, -1);
+      step(round % 3);
+      fork
+        core_reset_pulse();
+        begin
+          step(2);
+          garbage_on = 1'b1;
+          step(3);
+          garbage_on = 1'b0;
+        end
+      join
+
+      // access right after reset
+      fork
+        axi_read(PRED_FREE, data, response);
+        traffic(40);
+      join
+    end
+
+    // each cycle of a read
+    quiesce();
+    axi_gap = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      commit_on = 1'b0;
+      traffic(20);
+      quiesce();
+      read_across_core_reset(offset);
+    end
+    rready_percent = 30;
+    for (int offset = 0; offset < 10; offset++)
+      read_across_core_reset(offset);
+    rready_percent = 100;
+    axi_gap = 2;
+    if (slverr_in_core_reset == 0)
+      bench_fail("no read in flight across a core reset was answered SLVERR");
+
+    // reset state readback
+    core_reset_pulse();
+    step(3);
+    read_registers();
+    defaults();
+    traffic(100);
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  // transfer across an AXI reset
+  task automatic transfer_across_axi_reset(input int offset, input bit write);
+    logic [31:0] data;
+    logic [1:0] response;
+    fork
+      begin
+        if (write)
+          axi_write((offset % 2) ? STATUS : PRED_MAP, 32'h0, 4'hf, offset % 3, response);
+        else
+          axi_read((offset % 2) ? CONFIG : FLAG_MAP, data, response);
+      end
+      begin
+        repeat (offset) axi_cycle();
+        axi_reset_pulse();
+      end
+    join
+    // access right after reset
+    axi_gap = 0;
+    axi_read(CONFIG, data, response);
+    if (response !== OKAY || data[8:0] != 9'(NUM_PHYS_PRED))
+      bench_fail($sformatf("first read after an AXI reset gave %h, resp %0d", data, response));
+    axi_gap = 2;
+  endtask
+
+  task automatic test_reset_axi();
+    defaults();
+    reserved_percent = 5;
+    traffic(50);
+    reserved_percent = 0;
+
+    // renaming goes on
+    for (int offset = 0; offset < 8; offset++)
+      transfer_across_axi_reset(offset, 1'b0);
+    for (int offset = 0; offset < 10; offset++)
+      transfer_across_axi_reset(offset, 1'b1);
+    rready_percent = 30;
+    bready_percent = 30;
+    for (int offset = 0; offset < 8; offset++) begin
+      transfer_across_axi_reset(offset, 1'b0);
+      transfer_across_axi_reset(offset, 1'b1);
+    end
+    rready_percent = 100;
+    bready_percent = 100;
+
+    // sticky causes survive
+    quiesce();
+    if (!sticky_expected[13])
+      bench_fail("no error cause set previous the AXI resets");
+    check_status(sticky_expected);
+    read_registers();
+    traffic(60);
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  task automatic test_reset_both();
+    defaults();
+    for (int round = 0; round < 4; round++) begin
+      defaults();
+      decode_percent = $urandom_range(40, 100);
+      commit_distance = $urandom_range(1, 30);
+      reserved_percent = (round % 2) ? 3 : 0;
+      traffic($urandom_range(30, 150));
+      if (round % 2)
+        flush(1'b1, PICK_RANDOM, 2, -1);
+      step($urandom_range(0, 3));
+      fork
+        core_reset_pulse();
+        axi_reset_pulse();
+      join
+      decode_on = 1'b0;
+      commit_on = 1'b0;
+      step(3);
+      read_registers();
+      traffic(80);
+    end
+    drain();
+    quiesce();
+    read_registers();
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    rst_core_n = 1'b0;
+    rst_axi_n = 1'b0;
+    repeat (6) @(posedge clk_axi);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    step(4);
+
+    case (test_name)
+      "workload":   test_workload();
+      "flag_heavy": test_flag_heavy();
+      "random":     test_random();
+      "restore":    test_restore();
+      "walk":       test_walk();
+      "lists":      test_lists();
+      "errors":     test_errors();
+      "axi":        test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi":  test_reset_axi();
+      "reset_both": test_reset_both();
+      default:      bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    step(10);
+    finish();
+  end
+
+
+  // WATCHDOG
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    while (cycle < CYCLE_LIMIT)
+      @(posedge clk_core);
+    bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, CYCLE_LIMIT));
+    finish();
+  end
+
+  task automatic finish();
+    $display("groups accepted %0d, dispatched %0d, committed %0d, flushes %0d, register reads checked %0d",
+             accepted_count, dispatched_count, committed_count, flush_count, reads_checked);
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (model_errors + bench_errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d model mismatches, %0d bench errors", model_errors, bench_errors);
+    $finish;
+  endtask
+
+endmodule
