@@ -6,12 +6,17 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show. A second
 review of the same kind covered the interface rules that settle what the plan
-left open (S1 to S5). Each finding below is fixed in the plan or in the
-interface specification.
+left open (S1 to S5). A third covered the later change that registers the
+flush and checks it in the next cycle (F1 to F8). Each finding below is fixed
+in the plan, in the interface specification or in the RTL, or was shown not
+to hold on the RTL.
 
 Bench runs are named by their plusargs (``+test=...``), and sign-off checks by
 their group in ``signoff``. The result column is filled in from the run that
-produced it.
+produced it. "Directed RTL test, handled" means that a directed test on the
+RTL showed the case handled. For the F rows each such test was also seen to
+fail once on a copy of the RTL with the fault put in. The bench run in the
+covered-by column has not run yet for those rows.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +34,11 @@ produced it.
        so it reaches dispatch, its tags are popped again after the head
        rewinds, and its writeback later clears the busy bit of the next owner.
      - high
-     - The flush clears cycles 0 to 3 at the next edge. The group on
-       ``disp_*`` is delivered and dropped by dispatch and the reorder buffer,
-       and it is always younger than the flush point. Its history row is
-       written.
+     - The flush is checked in the next cycle, which squashes cycles 0 to 3
+       at its end (see the F rows). The groups on ``disp_*`` in the flush
+       cycle and the next are delivered and dropped by dispatch and the
+       reorder buffer, and they are always younger than the flush point.
+       Groups that reached the rename stage write their history rows.
      - ``+test=restore``
      - not run yet
    * - R2
@@ -40,8 +46,10 @@ produced it.
        and a walk to the youngest group with keep = 1 frees nothing. Commits
        were held until ``dec_ready`` returned, and nothing could move again.
      - high
-     - Commit is a valid/ready transfer, and ``rob_commit_ready`` is low only
-       while a walk is reading rows. A commit in the flush cycle is taken.
+     - Commit is a valid/ready transfer. ``rob_commit_ready`` is low during a
+       walk and a core reset, and for one cycle after a flush that arrives
+       during recovery or right behind another. A commit in the flush cycle is
+       taken.
      - ``+test=walk``
      - not run yet
    * - R3
@@ -52,7 +60,7 @@ produced it.
      - high
      - Undone slots have their write bits cleared through the history write
        mask, and each group that reached the rename stage writes its row,
-       squashed or not. Its checkpoint write is dropped.
+       squashed or not, except as in F1. Its checkpoint write is dropped.
      - ``+test=walk``
      - not run yet
    * - R4
@@ -70,9 +78,10 @@ produced it.
        the groups in flight, or a commit with none in flight, corrupts the
        lists.
      - medium
-     - Checkpoint valid bit and slot in 64 x 4 flops, checked in the flush
-       cycle with the groups in flight. An invalid flush or commit is dropped
-       whole and sets a sticky error bit readable over AXI.
+     - Checkpoint valid bit and slot in 64 x 4 flops, looked up in the flush
+       cycle with the groups in flight and checked in the next. An invalid
+       flush or commit is dropped whole and sets a sticky error bit readable
+       over AXI.
      - ``+test=errors``
      - not run yet
    * - R6
@@ -141,7 +150,7 @@ produced it.
      - Eight writers are assumed unless a valid group was refused in the cycle
        before.
      - ``+test=lists``
-     - not run yet
+     - directed RTL test, handled
    * - S2
      - An older walk arriving during a restore walked from the old youngest
        group and left mappings of squashed groups in the map.
@@ -149,7 +158,7 @@ produced it.
      - The restore finishes its load, and a walk then runs from the restored
        group back to the new point, with commits held.
      - ``+test=walk``
-     - not run yet
+     - directed RTL test, handled
    * - S3
      - A group waiting on the link when a flush arrives had no defined
        outcome. Its demand could be stale once recovery ended.
@@ -158,7 +167,7 @@ produced it.
        in the next cycle, and eight writers are assumed until a group has been
        held on the link in a cycle with no flush or recovery.
      - ``+test=lists``
-     - not run yet
+     - directed RTL test, handled
    * - S4
      - During a recovery to (G, k) with keep = 1, a flush of (G, k) with
        keep = 0 compared equal by group and slot and was dropped. Slots 0 to k
@@ -167,11 +176,95 @@ produced it.
      - Flushes are compared by their first undone position, which includes
        keep.
      - ``+test=walk``
-     - not run yet
+     - directed RTL test, handled
    * - S5
      - ``rob_commit_ready`` stayed high during a core reset, so a commit sent
        then was taken by logic that discarded it.
      - medium
-     - ``rob_commit_ready`` is low throughout a core reset.
+     - ``rob_commit_ready`` and ``dec_ready`` are masked by the synchronized
+       reset and are low from the first cycle of the internal reset.
      - ``+test=reset_core``
+     - directed RTL test, handled
+   * - F1
+     - A restore (G, k) with k at most 6 at full rate. In the cycle after
+       the check, the clear of the undone write bits of row G and the row
+       write of the group renamed in the check cycle both need the one write
+       port of register files k+1 to 7. If the row write won, a commit of G
+       or a later walk across G would free or undo those slots a second time.
+     - high
+     - None needed. The clear wins the write port in all eight register
+       files, and the row write is dropped. That group is squashed and its ID
+       lies past the new tail, and its row is not read.
+     - ``+test=restore``, ``+test=walk``
+     - directed RTL test, handled
+   * - F2
+     - A commit of G in the check cycle of its own restore or the next reads
+       row G before the clear lands. It would free the old tag of an undone
+       writer, which the restore maps again, or set bit 11 for a legal mask.
+     - high
+     - None needed. A read-correction register masks slots k+1 to 7 of such a
+       read, and from the cycle after that the row is already cleared.
+     - ``+test=restore``
+     - directed RTL test, handled
+   * - F3
+     - The target group of a restore commits during the restore, and the
+       reorder buffer then flushes a younger group. Counted from the new
+       oldest group, the younger flush looks older and would start a walk of
+       about 63 stale rows.
+     - high
+     - None needed. The tail moves to the group after the target at the end
+       of the check cycle. The younger group is then no longer in flight, and
+       the flush sets bit 8 and is dropped. The target of a walk cannot
+       commit, because ``rob_commit_ready`` is low throughout the walk.
+     - ``+test=restore``
+     - directed RTL test, handled
+   * - F4
+     - A walk is extended by an older flush after it has read the row of its
+       old target group. Nothing reads that row again, so the newly undone
+       slots of that group stay mapped and their tags are lost.
+     - high
+     - None needed. The walk keeps its position as a row and a first slot,
+       and an extension classified after the old target row was read reads
+       that row again for the newly undone slots only.
+     - ``+test=walk``
+     - directed RTL test, handled
+   * - F5
+     - An invalid restore arrives while the group in cycle 3 writes a
+       snapshot. A snapshot read in the check cycle would take the single
+       checkpoint port, and that group would keep its valid bit without its
+       snapshot.
+     - medium
+     - None needed. The snapshot read in the check cycle is enabled only for
+       a valid restore.
+     - ``+test=errors``
+     - directed RTL test, handled
+   * - F6
+     - At 160 registers one eight-writer group a cycle holds only up to a
+       commit distance of 8, not 12, and ``PRED_FREE`` reads 143 after reset,
+       not 175, and ``CONFIG`` 160.
+     - low
+     - The plan and the interface specification give D = 8 for the predicate
+       list and 6 for the flag list, 143 free tags and ``CONFIG`` 160. The
+       sustained runs must keep their commit distance within these.
+     - ``+test=workload``, ``+test=flag_heavy``, ``+test=axi``
      - not run yet
+   * - F7
+     - A younger flush in F+1 to F+5 of a restore could be ignored or handled
+       as a new flush. With ``dec_ready`` back in F+5, a group accepted then
+       was squashed or kept, and decode could not tell which.
+     - low
+     - The interface specification gives the exact windows. A flush that
+       arrives in F+1 or F+2 is compared with the target, one from F+3 on is
+       a new flush, and no group is accepted before F+5.
+     - ``+test=restore``
+     - not run yet
+   * - F8
+     - During recovery, a flush that names a group squashed by that recovery
+       set bit 8 or not, depending on a tail-move cycle that was not stated.
+       The interface specification called it legal and free of errors.
+     - low
+     - None needed in the RTL, which moves the tail at the end of each check
+       cycle and always sets bit 8 for such a flush, at the end of the cycle
+       after it arrives. The interface specification now states this rule.
+     - ``+test=walk``, ``+test=errors``
+     - directed RTL test, handled

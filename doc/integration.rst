@@ -5,10 +5,10 @@ Narva-PRN integration notes
 Narva-PRN is one hard block, ``narva_prn``, placed once in each of the 96 cores.
 It sits between decode to the north, dispatch to the south, and the reorder
 buffer and execution units to the east, with debug and test to the west. Its
-core is about 153 by 118 um at the planned size, and the outline is fixed from
-the first synthesis. The behaviour at the ports is in the Narva-PRN interface
-specification, and the floorplan and budgets are derived in the Narva-PRN
-plan.
+core is about 158 by 122 um by the plan's estimate, and the outline is fixed
+from the first synthesis. The behaviour at the ports is in the Narva-PRN
+interface specification, and the floorplan and budgets are derived in the
+Narva-PRN plan.
 
 Pins
 ====
@@ -83,9 +83,12 @@ through a two-flop synchronizer in its domain and is constrained to one core
 period from its pin to the first stage. Each must be held low for at least
 four rising edges of its clock (Interface specification, section Resets).
 A core reset alone clears the renamer and discards all groups in flight, so
-dispatch and the reorder buffer must restart with it. An AXI reset alone
-clears only the slave. With ``test_mode`` high the pins drive the internal
-resets directly, for the tester.
+dispatch and the reorder buffer must restart with it. ``dec_ready``,
+``rob_commit_ready`` and the AXI readies are masked by the synchronized core
+reset after their flops. They are low from the first cycle of the internal
+reset, before its flops are cleared. An AXI reset alone clears only the
+slave. With ``test_mode`` high the pins drive the internal resets directly,
+for the tester.
 
 Rules for the neighbours
 ========================
@@ -99,6 +102,8 @@ Decode
 * A group that is refused is held stable until it is accepted. In the cycle
   after any cycle with ``rob_flush_valid`` high, decode may withdraw the group
   or present another one.
+* A group accepted in the cycle of a valid flush is squashed with the younger
+  groups. ``dec_ready`` is low in the cycle after any flush.
 * A group carries at most one checkpoint request. Decode starts a new group at
   a second one.
 * Reserved entry indexes (17 to 31) must not be used.
@@ -108,8 +113,9 @@ Dispatch
 
 * There is no ready. Dispatch takes each group in the cycle in which
   ``disp_valid`` is high.
-* The group on ``disp_*`` in a cycle with a valid flush is younger than the
-  flush point, and dispatch and the reorder buffer must drop it.
+* The flush is checked a cycle after it arrives. The groups on ``disp_*`` in
+  the cycle of a valid flush and in the next cycle are both younger than the
+  flush point, and dispatch and the reorder buffer must drop both.
 * Ready bits include all writebacks up to two cycles before the group leaves.
   Dispatch must itself snoop the writeback buses in the cycle a group leaves
   and in the cycle before.
@@ -117,16 +123,22 @@ Dispatch
 Reorder buffer and execution units
 ----------------------------------
 
-* Commits are valid/ready transfers in group order, of groups that have left
-  ``disp_*``. The commit mask includes all operations of the group that still
-  write a register, because a write left out is not freed.
-* A flush names a group from the cycle after it leaves ``disp_*``. A restore
-  is sent only for the operation that asked for the checkpoint, with keep = 1.
+* Commits are valid/ready transfers in group order. A group may be committed
+  from the cycle after it leaves ``disp_*``. A commit of a group that has not
+  left yet is dropped as a protocol error. The commit mask includes all
+  operations of the group that still write a register, because a write left
+  out is not freed.
+* A flush names a group from the cycle after it leaves ``disp_*`` until it
+  commits or a flush squashes it. A restore is sent only for the operation
+  that asked for the checkpoint, with keep = 1. A flush that names a group
+  squashed by an earlier flush is dropped as a protocol error, also during
+  recovery.
 * No writeback is sent for an operation after the cycle in which the flush that
   squashed it arrives. The busy table cannot tell such a writeback from one for
   the tag's next owner.
-* ``rob_commit_ready`` is low during a walk and a core reset. The reorder
-  buffer must hold its commit until it returns.
+* ``rob_commit_ready`` is low during a walk and a core reset, and for one
+  cycle after a flush that arrives during recovery or right behind another
+  flush. The reorder buffer must hold its commit until it returns.
 
 Port timing
 ===========

@@ -11,9 +11,10 @@ execution units report completed tags on the writeback buses. An AXI4-Lite
 slave gives debug readback of the maps, the free counts and the error bits.
 
 The predicate map has 17 entries (P0 to P15, and FFR as entry 16) with 8-bit
-tags into ``NUM_PHYS_PRED`` = 192 physical predicate registers. The parameter
+tags into ``NUM_PHYS_PRED`` = 160 physical predicate registers. The parameter
 may be set from 160 to 224 in steps of 8, and the tag width stays 8 bits. The
-flag map has one entry (NZCV) with 7-bit tags into 128 physical flag registers.
+figures below are for 160. The flag map has one entry (NZCV) with 7-bit tags
+into 128 physical flag registers.
 At most 64 groups are in flight, and the group ID (0 to 63) is the index of the
 group's history row.
 
@@ -327,7 +328,7 @@ After a core reset the renamer holds the following state.
    * - Flag map
      - NZCV holds flag tag 0.
    * - Predicate free list
-     - Tags 17 to ``NUM_PHYS_PRED``-1 in pop order (175 tags at 192).
+     - Tags 17 to ``NUM_PHYS_PRED``-1 in pop order (143 tags).
    * - Flag free list
      - Flag tags 1 to 127 in pop order.
    * - Busy bits
@@ -345,8 +346,8 @@ A group is accepted in a cycle in which ``dec_valid`` and ``dec_ready`` are
 both 1. We call that cycle 0 of the group. In cycle 2 the group takes its
 group ID and its new tags and updates the maps, and in cycle 4 it is on the
 ``disp_*`` outputs. The latency from acceptance to ``disp_valid`` is therefore
-exactly four cycles, unless a flush squashes the group. The next group can be
-accepted in cycle 1, and it sees all mappings that this group made.
+exactly four cycles, unless a flush squashes the group first. The next group
+can be accepted in cycle 1, and it sees all mappings that this group made.
 
 Groups leave in acceptance order, and group IDs count up by one modulo 64 from
 0 after reset. A group with no valid operation is legal. It takes a group ID,
@@ -457,8 +458,13 @@ A commit in cycle C enters the free counts and the in-flight count of each
 cycle from C+4, and of no cycle up to C. In between either value is correct.
 ``dec_ready`` must therefore be 1 when the conditions hold with only the
 commits up to t-5 counted, and must be 0 when they fail with all commits up to
-t-2 counted. The end of a restore is not visible at the ports, and there the
-bounds in Timing bounds apply.
+t-2 counted. In the RTL the in-flight count drops from C+1 and the freed tags
+are counted from C+3, and ``dec_ready`` can rise on them from C+4.
+
+Recovery starts in the cycle after a valid flush (see Flush during
+recovery). A valid flush in cycle F therefore keeps ``dec_ready`` at 0 from
+F+1 until the cycle after recovery ends, and an invalid one keeps it at 0
+only in F+1.
 
 Decode must keep the following rules:
 
@@ -476,23 +482,35 @@ Commit
 ======
 
 A commit is a transfer in a cycle in which ``rob_commit_valid`` and
-``rob_commit_ready`` are both 1. It retires the oldest group in flight.
+``rob_commit_ready`` are both 1. It retires the oldest group in flight, which
+must have left ``disp_*`` in an earlier cycle. A commit when no group is in
+flight, or when the oldest group has not yet left ``disp_*``, is a protocol
+error and is dropped, because the history row of such a group may not have
+been written.
 
 For each slot whose predicate write bit is set in the history row and whose
 ``rob_commit_mask`` bit is 1, the old predicate tag is freed. Flag writers
 free their old flag tags by the same rule. A write bit stays set only for
 writers that no flush has undone, so the mask bits of undone slots do not
-matter. Freed tags can be popped, and are counted in ``PRED_FREE`` and
-``FLAG_FREE``, from cycle C+4 at the latest for a commit in cycle C.
+matter. This also holds when the target group of a restore commits while the
+restore is under way. Such a commit frees only the kept slots 0 to k, whatever
+the mask bits of slots k+1 to 7, and sets no error for them.
+
+For a commit in cycle C the freed tags can be popped from C+4. ``PRED_FREE``
+and ``FLAG_FREE`` count them from C+4 at the latest.
 
 ``rob_commit_ready`` is 1 except in these cases:
 
-* While the core is in reset, and in the first cycle after it.
-* From the cycle after a walk's flush until the walk's last row is applied.
-  A restore does not stop commits.
+* From L2 of a core reset to H3 (see Resets).
+* From the cycle after a valid walk flush until the walk has applied its
+  last row (see Walk).
+* In the cycle after a flush that arrives during recovery or in the cycle
+  right after another flush. Such a flush is classified only in the next
+  cycle, and that cycle is lost even when the flush is then ignored or
+  dropped. When the flush extends the recovery, ``rob_commit_ready`` stays 0
+  until the walk has applied its last row.
 
-The reorder buffer commits only groups that have left ``disp_*``. In a
-cycle with no group in flight a commit is a protocol error and is dropped.
+A restore does not stop commits.
 
 Checkpoints
 ===========
@@ -502,9 +520,11 @@ after it, which holds both maps and the heads of both free lists. Each group
 ID has a checkpoint valid bit and the checkpointed slot. For a group that
 asks, the snapshot is written and the bit is set in cycle 3. The bit is
 cleared when the group commits or is squashed, and also when a flush undoes
-the checkpointed operation of a kept group. A group squashed before cycle 3
-writes no snapshot. When several operations of one group ask, only the lowest
-slot's request is taken, and that is a protocol error.
+the checkpointed operation of a kept group. A flush clears these bits at the
+end of the cycle in which it is checked. A squashed group does not get its bit
+set, even when its cycle 3 falls in that cycle. When several valid operations
+of one group ask, only the lowest slot's request is taken, and that is a
+protocol error.
 
 Flush
 =====
@@ -518,30 +538,42 @@ age from the oldest group in flight::
 A lower position is older. The writers at or after the first undone position
 are undone, and the groups younger than G are squashed.
 
+In the cycle F in which ``rob_flush_valid`` is 1 the flush is only registered.
+It is checked in F+1, and a valid flush squashes and starts its recovery
+there. The error bits of an invalid flush are set at the end of F+1.
+
 Validity
 --------
 
-A flush is valid when all of the following hold in its cycle F, after a commit
-in the same cycle has been applied:
+A flush is valid when all of the following hold:
 
-* G is in flight.
+* G is in flight in F, after a commit in F has been applied. A group squashed
+  by a flush that is checked in F or earlier is no longer in flight.
 * G has left ``disp_*``, that is it left in F-1 or earlier.
 * For a restore, keep is 1, G has a valid checkpoint, and k is the
   checkpointed slot.
 
 An invalid flush is dropped whole. Nothing is squashed and nothing changes,
-except that its sticky error bit is set.
+except that its sticky error bit is set. A flush that arrives during recovery
+follows the rules in Flush during recovery.
 
 Squash
 ------
 
-A valid flush in cycle F squashes the groups that are between cycle 0 and
-cycle 3 in F, including a group accepted in F. None of them leaves on
-``disp_*``. The group on ``disp_*`` in cycle F is always younger than any legal
-flush point. It is still delivered, because the flush arrives too late to
-withdraw it, and dispatch and the reorder buffer must drop it after a valid
-flush. Group IDs and
-tags of squashed groups are used again by the groups that follow recovery.
+A valid flush squashes all groups younger than G at the end of F+1. The
+groups accepted from F-2 to F are then in cycles 1 to 3 and do not leave on
+``disp_*``. No group is accepted in F+1, because ``dec_ready`` is 0 then.
+
+The groups on ``disp_*`` in F and in F+1 were accepted in F-4 and F-3, and
+they are squashed too. They are always younger than any legal flush point,
+because a flush names only a group that left before F. Both are still
+delivered, because the flush arrives too late to withdraw them, and dispatch
+and the reorder buffer must drop both after a valid flush.
+
+The groups renamed in F and F+1 have already taken their tags and updated the
+maps. A walk reads their rows and undoes them, and a restore discards them
+when it loads the snapshot. Group IDs and tags of squashed groups are used
+again by the groups that follow recovery.
 
 Restore
 -------
@@ -550,18 +582,63 @@ A restore (``rob_flush_walk`` = 0) loads the snapshot of G. Both maps and both
 heads return to their state right after slot k of G, the next group ID becomes
 G+1, and the checkpoint valid bits of the squashed groups are cleared. The
 write bits of slots k+1 to 7 of G are cleared. Commits continue during the
-restore.
+restore. A restore flushed in F runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Action
+   * - F+1
+     - Check and snapshot read. The squash, the next group ID G+1 and the
+       cleared checkpoint valid bits take effect at the end of the cycle.
+   * - F+2
+     - The write bits of slots k+1 to 7 of row G are cleared at the end of
+       the cycle.
+   * - F+3
+     - The maps and heads are loaded at the end of the cycle. This is the
+       last cycle of the recovery.
+   * - F+5
+     - ``dec_ready`` can be 1 again. It is 0 from F+1 to F+4.
 
 Walk
 ----
 
 A walk (``rob_flush_walk`` = 1) reads the history rows one a cycle, from the
-youngest group renamed before or in F back to G. The undone slots are all
+youngest group renamed in or before F+1 back to G. The undone slots are all
 slots of younger groups and the slots of G at or after the first undone
 position. Each map entry returns to the old tag of the oldest undone writer of
 the entry, and each head moves back by the number of undone writers. The next
-group ID becomes G+1 when keep is 1 and G when keep is 0, and the write bits
-of the undone slots are cleared.
+group ID becomes G+1 when keep is 1 and G when keep is 0, at the end of F+1,
+and the write bits of the undone slots are cleared.
+
+R counts the history rows from the youngest group renamed in or before F back
+to G, both included. A group accepted in F-1 is renamed in F+1, and the walk
+reads its row too. The walk therefore reads W rows, where W is R+1 when a
+group was accepted in F-1 and R otherwise. A walk flushed in F runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Action
+   * - F+1
+     - Check. The squash and the next group ID take effect at the end of the
+       cycle. ``rob_commit_ready`` is 0 from this cycle.
+   * - F+2
+     - Wait, because the group renamed in F+1 writes its row in this cycle.
+   * - F+3 to F+W+2
+     - One row read a cycle, youngest first. Row G is read last.
+   * - F+5 to F+W+4
+     - Each row is applied to the maps and heads, and its undone write bits
+       are cleared, two cycles after it is read. F+W+4 is the last cycle of
+       the recovery.
+   * - F+W+5
+     - ``rob_commit_ready`` is 1 again.
+   * - F+W+6
+     - ``dec_ready`` can be 1 again.
 
 Restore and walk leave the same state. The state after recovery is the state
 right before the first undone position, with the heads moved back so that the
@@ -570,20 +647,66 @@ undone writers' tags are popped again in the same order.
 Flush during recovery
 ---------------------
 
-Recovery is active from the cycle after a valid flush until the restore or
-the walk has finished. A walk is active while ``rob_commit_ready`` is 0
-after its flush. A flush that arrives during recovery
-is compared by first undone position with the current target.
+Recovery is active from the check cycle F+1 of a valid flush to the last
+cycle of its restore or walk, as given above. A flush that arrives during
+recovery is checked in the next cycle like any other. When recovery is still
+active in that cycle, the flush is compared by first undone position with the
+current target. Otherwise it is handled as a new flush. For a restore flushed
+in F, the flushes that arrive in F+1 and F+2 are compared and those from F+3
+on are new. For a walk, the flushes that arrive from F+1 to F+W+3 are
+compared. Each flush that arrives during recovery costs one cycle of commits
+(see Commit).
 
+A compared flush has one of three outcomes:
+
+* When it names a group that is not in flight, it sets error bit 8 at the end
+  of its check cycle and is dropped, whatever its age. A group squashed by a
+  check is out of flight for each flush that arrives in that check cycle or
+  later.
 * When it is not older (equal or younger), it is ignored and sets no error
-  bit. A flush that names a group no longer in flight counts as younger.
-* When it is older, the recovery is extended to it. A walk in progress goes on
-  back to the new position. A restore in progress first completes its load and
-  its row clearing, and a walk then runs from the youngest group still in
-  flight back to the new position, with commits held as for any walk. The
-  older flush is carried out as a walk whatever ``rob_flush_walk`` says,
-  because the walk leaves the same state. No checkpoint check applies to
-  it.
+  bit.
+* When it is older, the recovery is extended to it. The squash and the new
+  next group ID take effect at the end of its check cycle. A walk in progress
+  goes on back to the new position. If it has already read the row of its old
+  target group, it reads that row again for the newly undone slots only. A
+  restore in progress first completes its load and its row clearing, and a
+  walk then runs from G, which is now the youngest group in flight, back to
+  the new position, with commits held as for any walk. The older flush is
+  carried out as a walk whatever ``rob_flush_walk`` says, because the walk
+  leaves the same state. No checkpoint check applies to it, and it does not
+  set bit 9.
+
+For an extending flush that arrives in F2, let n be the number of groups by
+which its group is older than the old target group (0 for the same group).
+The extended recovery then ends as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Case
+     - Rows read
+     - ``rob_commit_ready`` 1 again
+   * - Restore extended, F2 is F+1 or F+2
+     - From G back to the new group, in F2+2 to F2+n+2.
+     - F2+n+5
+   * - Walk extended, F2 at most F+W
+     - n more rows after row G.
+     - F+W+n+5
+   * - Walk extended, F2 from F+W+1 to F+W+3
+     - Row G again in F2+2, then n more rows.
+     - F2+n+5
+
+``rob_commit_ready`` is 0 from F2+1 in each case.
+
+In each case the last cycle of the recovery is the one before
+``rob_commit_ready`` returns, and ``dec_ready`` can be 1 again one cycle after
+``rob_commit_ready``.
+
+The target group of a restore may commit while the restore is under way. With
+no group left in flight, each later flush of that recovery sets bit 8. The
+target group of a walk cannot commit, because ``rob_commit_ready`` is 0
+throughout the walk.
 
 Because keep enters the position, a flush of (G, k) with keep = 0 that
 arrives during a recovery to (G, k) with keep = 1 is older and extends it.
@@ -595,42 +718,57 @@ Protocol errors
 ===============
 
 Each cause of protocol error has a sticky bit in ``STATUS``. Bits 8 to 13 are
-cleared over AXI, and ``STATUS[0]`` is their OR.
+cleared over AXI, and ``STATUS[0]`` is their OR. The last column gives the
+core cycle at whose end the bit is set, for a flush in F, a commit in C, or in
+the cycles of the group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 52 40
+   :widths: 7 45 30 18
 
    * - Bit
      - Cause
      - Outcome
+     - Set at the end of
    * - 8
      - A flush names a group that is not in flight, or one that has not left
-       ``disp_*``.
+       ``disp_*``. This applies during recovery too.
      - The flush is dropped.
+     - F+1
    * - 9
-     - A restore names a group without a valid checkpoint, or has keep = 0, or
-       k differs from the checkpointed slot.
+     - A restore that is not compared with a recovery names a group without a
+       valid checkpoint, or has keep = 0, or k differs from the checkpointed
+       slot.
      - The flush is dropped.
+     - F+1
    * - 10
-     - A commit with no group in flight.
+     - A commit with no group in flight, or whose oldest group has not left
+       ``disp_*``.
      - The commit is dropped.
+     - C
    * - 11
      - The commit mask leaves out a slot whose write bit is set.
      - That old tag is not freed, and stays out of the free list until the
        next core reset.
+     - C+1
    * - 12
      - More than one valid operation of a group asks for a checkpoint.
      - Only the lowest slot's request is taken.
+     - cycle 1
    * - 13
      - A valid operation uses a reserved index (17 to 31) in a used source or
        a predicate destination.
      - A destination does no predicate write. A source gives tag 0 and ready 0.
+     - cycle 1
 
-A restore that fails the check of bit 8 may set bit 9 as well, and the choice
-is free. Bits 12 and 13 are set for each accepted group that is not squashed.
-A group squashed in the pipeline may set them or not. When an error and an
-AXI clear of the same bit meet in one cycle, the bit stays set.
+A restore that fails the check of bit 8 sets only bit 8. Bits 12 and 13 are
+set for each accepted group, also when a flush squashes it later.
+
+A write to ``STATUS`` clears its bits once, at the end of the core cycle that
+begins with the rise of ``axi_bvalid``. The slave holds the clear for one
+``clk_axi`` cycle, which is two core cycles, and only the first of them
+clears. An error that is detected in that cycle or later therefore leaves its
+bit set.
 
 Registers
 =========
@@ -648,7 +786,7 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
    * - ``0x000``
      - ``CONFIG``
      - RO
-     - [8:0] physical predicate registers (192), [24:16] physical flag
+     - [8:0] physical predicate registers (160), [24:16] physical flag
        registers (128).
    * - ``0x004``
      - ``STATUS``
@@ -677,7 +815,7 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
      - RO
      - [6:0] speculative tag of NZCV.
 
-Unused bits read as 0. After reset ``PRED_FREE`` reads 175 and ``FLAG_FREE``
+Unused bits read as 0. After reset ``PRED_FREE`` reads 143 and ``FLAG_FREE``
 127, and with no group in flight they return to those values unless bit 11
 has lost a tag.
 
@@ -709,14 +847,16 @@ and one read at a time, and reads and writes are independent of each other.
 ``arready`` is 0 while a read is held, and ``awready`` and ``wready`` are 0
 while a write is held. ``rvalid`` rises within three ``clk_axi`` cycles of
 the AR handshake, and ``bvalid`` within three cycles of the later of the AW
-and W handshakes. A response stays stable until it is taken. A read whose AR
+and W handshakes. In the RTL both rise one ``clk_axi`` cycle after
+that handshake. A response stays stable until it is taken. A read whose AR
 handshake is at or after the B handshake of a STATUS write sees the clear.
 
 Read values
 -----------
 
 A read returns the register as it was in some core cycle between the AR
-handshake and the rise of ``rvalid``. A rename, a commit or an error in
+handshake and the rise of ``rvalid``. In the RTL that is the core cycle that
+begins at the AR handshake. A rename, a commit or an error in
 core cycle c shows in the registers from cycle c+1, except that freed tags
 join the free counts up to four cycles after their commit. When renames,
 commits or recovery are under way, any value that the register held in that
@@ -758,10 +898,14 @@ Core reset
 A core reset alone clears the whole renamer to its reset state. Neither the
 decode link nor the commit link accepts a transfer while it lasts.
 
-* ``dec_ready`` and ``rob_commit_ready`` are 0 from L2 to H3.
+* ``dec_ready`` and ``rob_commit_ready`` are 0 from L2 to H3. The
+  synchronized reset masks them after their flops. They are therefore 0
+  already in the cycle that begins at L2, before the flops are cleared at
+  L3.
 * ``rob_flush_valid`` and the writeback buses are ignored from L2 to H2. From
-  H2 they are taken as usual. A flush in the cycle before H3 names no group in
-  flight and sets error bit 8.
+  H2 they are taken as usual. A flush in the cycle before L2 has no effect. A
+  flush in the cycle before H3 names no group in flight and sets error bit 8
+  at the end of the cycle that begins at H3.
 * ``disp_valid`` and the other ``disp_*`` outputs are 0 from L3 to H3. A group
   that leaves in the cycle that begins at L2 is lost with the other groups in
   flight, and dispatch and the reorder buffer restart with the renamer.
@@ -795,40 +939,48 @@ Both resets
 When the resets overlap, each domain follows the rule above. Once both have
 ended, the design is in its reset state whatever it held before.
 
-Timing bounds
-=============
+Timing
+======
 
-The RTL meets these bounds, and the bench checks them as upper limits.
+The bounds below are what the neighbours may rely on, and the bench checks
+them as upper limits. The RTL column gives the exact cycles of this design.
+They assume that nothing else holds ``dec_ready``, such as an empty free list
+or 64 groups in flight.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 28 36 36
 
    * - Event
+     - RTL
      - Bound
    * - Accepted in cycle t
-     - On ``disp_*`` in cycle t+4 exactly.
+     - On ``disp_*`` in t+4.
+     - The same.
    * - Refused group whose demand is covered
      - Accepted in the next cycle.
-   * - Restore flushed in cycle F
-     - ``dec_ready`` is 0 from F+1 and 1 again by F+6.
-   * - Walk flushed in cycle F over R rows
-     - ``rob_commit_ready`` is 0 from F+1 and 1 again by F+R+6.
-       ``dec_ready`` is 1 again at most one cycle after
-       ``rob_commit_ready``.
-   * - Recovery extended by a flush in cycle F2
-     - ``rob_commit_ready`` is 0 from F2+1 and 1 again by F2+R+12.
-       ``dec_ready`` is 1 again at most one cycle after it.
+     - The same.
    * - Commit in cycle C
-     - Freed tags counted and poppable from C+4.
+     - Freed tags poppable, and counted by ``dec_ready``, from C+4.
+     - The same.
+   * - Restore flushed in cycle F
+     - ``dec_ready`` 0 from F+1 to F+4, and 1 again at F+5.
+     - ``dec_ready`` 1 again by F+6.
+   * - Walk flushed in cycle F over R rows
+     - ``rob_commit_ready`` 0 from F+1 to F+W+4, and 1 again at F+W+5.
+       ``dec_ready`` 1 again at F+W+6.
+     - ``rob_commit_ready`` 1 again by F+R+6, and ``dec_ready`` at most one
+       cycle after it.
+   * - Recovery extended by a flush in cycle F2
+     - As in Flush during recovery.
+     - ``rob_commit_ready`` 0 from F2+1 and 1 again by F2+R+12, and
+       ``dec_ready`` at most one cycle after it.
    * - Core reset released (edge H3, see Resets)
-     - ``dec_ready`` 1 again by the cycle after H3.
+     - ``dec_ready`` 1 again in the cycle that begins at H3.
+     - The same.
 
-R counts the history rows from the youngest group renamed in or before the
-first flush cycle back to the flushed group, both included. For an extended
-recovery the flushed group is the one named in F2. The bounds assume
-that nothing else holds ``dec_ready``, such as an empty free list or 64
-groups in flight.
+R and W are defined in Walk. For an extended recovery R is counted back to
+the group named in F2.
 
 Throughput and latency
 ======================
@@ -853,9 +1005,11 @@ The testbench measures two figures.
 One group per cycle is sustained while, for each list, the demands of the
 last D+8 accepted groups plus eight do not exceed the free tags after reset.
 D is the commit distance, from the cycle a group leaves ``disp_*`` to its
-commit. With eight writers in each group this holds up to D = 12 on the
-predicate list and D = 6 on the flag list. The design plan derives both
-figures. The flag-heavy run prints its rate as ``flag_group_rate_pct``.
+commit, and is at least 1. With eight writers in each group this holds up to
+D = 8 on the predicate list (143 free tags) and D = 6 on the flag list (127).
+The Narva-PRN plan derives both figures (section Sustained commit distance).
+The commit distances of the sustained bench runs must lie within them. The
+flag-heavy run prints its rate as ``flag_group_rate_pct``.
 
 Requests that meet
 ==================
@@ -870,22 +1024,32 @@ Requests that meet
      - The commit is taken if ``rob_commit_ready`` is 1, and the flush is
        checked against the state after it. A flush of the group committed
        in the same cycle is therefore invalid (bit 8).
+   * - Commit of a group that has not left ``disp_*``
+     - Dropped, and bit 10 is set.
    * - Commit during a restore
-     - Taken. A commit of G frees only the slots that the restore kept.
+     - Taken. A commit of G frees only the slots that the restore kept, also
+       in F+1 and F+2 before the write bits of the undone slots are cleared.
    * - Commit during a walk
      - Not taken while ``rob_commit_ready`` is 0. A commit in the walk's own
        flush cycle is taken.
+   * - Two flushes in consecutive cycles
+     - The second is compared with the first when the first is valid, and is
+       a new flush otherwise. ``rob_commit_ready`` is 0 in the cycle after
+       the second.
    * - Flush during a restore or a walk
      - The older first undone position wins (Flush during recovery).
-   * - Flush near the end of a restore
-     - In F+1 to F+5 of a restore, a flush that would be ignored during
-       recovery may instead be handled as a new flush. Either outcome is
-       correct.
-   * - Group on ``disp_*`` in a flush cycle
-     - Delivered. Dispatch and the reorder buffer drop it when the flush is
+   * - Flush near the end of a restore flushed in F
+     - A flush that arrives in F+1 or F+2 is compared with the target, and one
+       from F+3 on is a new flush. No group is accepted before F+5.
+   * - Flush naming a group squashed by an earlier flush
+     - Dropped with bit 8, also during recovery, when it arrives in or after
+       the check cycle of the squashing flush.
+   * - Groups on ``disp_*`` in a flush cycle and the next
+     - Delivered. Dispatch and the reorder buffer drop both when the flush is
        valid.
    * - Group accepted in a flush cycle
-     - Squashed by a valid flush, kept after an invalid one.
+     - Squashed by a valid flush, kept after an invalid one. No group is
+       accepted in the next cycle.
    * - Group waiting on the link at a flush
      - Cancelled. Decode may withdraw or replace it in the next cycle. Its
        demand is used only once it has been held in a cycle with no flush and

@@ -24,8 +24,8 @@ Sizes
    * - Predicate map
      - 17 entries (P0 to P15, FFR as entry 16), 8-bit tags.
    * - Physical predicate registers
-     - ``NUM_PHYS_PRED`` = 192. The architects accept 160 to 224 in steps of
-       8, and the value is set after the first synthesis.
+     - ``NUM_PHYS_PRED`` = 160, set from the first synthesis. The architects
+       accept 160 to 224 in steps of 8.
    * - Flag map
      - One entry (NZCV), 7-bit tags into 128 physical flag registers.
    * - Group
@@ -41,6 +41,33 @@ Sizes
        per slot.
    * - Latency
      - 4 cycles from the handshake to ``disp_*``, against a limit of 5.
+
+Number of predicate registers
+-----------------------------
+
+The parameter was to be set from the first synthesis so that the logic comes
+nearest to the 50,000 cells that the architecture estimated. That synthesis
+ran on the same RTL at two values, with the ORFS synthesis step on ASAP7 LVT
+cells, and we count its cells without buffers and ties:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``NUM_PHYS_PRED``
+     - Logic cells
+     - Flops
+   * - 160
+     - 54,656
+     - 5,815
+   * - 192
+     - 58,370
+     -
+
+Each register adds about 116 cells. We chose 160, the smallest legal value
+and the nearest to the estimate. Even there the count is about 9% over it.
+Nothing was padded or cut to move the count toward 50,000. The count will be
+measured again on the final RTL.
 
 Units
 =====
@@ -67,7 +94,7 @@ the slave.
      - Predicate and flag FIFOs of tags in flops, eight banks wide, each with
        a pop window that holds the next eight tags.
    * - Busy tables
-     - 192 and 128 bits with 40 read ports, set at allocation and cleared by
+     - 160 and 128 bits with 40 read ports, set at allocation and cleared by
        the writeback buses.
    * - History buffer
      - One row per group with the old tags of its writers. Read at commit to
@@ -76,8 +103,8 @@ the slave.
      - Snapshots of both maps and both heads, and the checkpoint valid bit
        and slot of each group in 64 x 4 flops.
    * - Recovery control
-     - Flush checks, squash, restore, walk, flushes during recovery and the
-       sticky error bits.
+     - Flush registers and checks, squash, restore, walk, flushes during
+       recovery and the sticky error bits.
    * - Flow control
      - ``dec_ready`` and ``rob_commit_ready``, and the in-flight count.
    * - Readback
@@ -129,6 +156,33 @@ the busy table at the end of that cycle, so the ready stage of the group that
 leaves in w+2 sees it. Dispatch snoops the writeback buses in the cycle a group
 leaves and in the cycle before, which covers the group leaving in w+1.
 
+Flush timing
+------------
+
+The flush pins arrive at 55% of the period. In the flush cycle F they only
+index two sets of flops, the groups that have left ``disp_*`` and the
+checkpoint valid bits and slots, and the two results are registered with the
+pins. In F+1 the flush is checked, the pipeline is squashed, the tail moves and
+recovery starts, all from flops.
+
+We first checked and squashed in the flush cycle itself. In a trial placement
+that version missed 1.25 ns by 527 ps. The validity lookups took about 470 ps
+after the pins, and the squash then had to reach about 540 output flops. With
+the flush registered, the same trial reached -6.2 ps.
+
+The cost is one cycle of reaction, which the interface specification states
+in full:
+
+* The groups on ``disp_*`` in F and in F+1 are both delivered, and dispatch
+  and the reorder buffer drop both.
+* The groups in the rename stage in F and F+1 still rename and write their
+  history rows. A walk reads those rows and undoes them, and a restore
+  discards them by loading the snapshot and moving the tail.
+* Error bits 8 and 9 are set at the end of F+1.
+* A flush that arrives during recovery or right behind another flush is
+  classified a cycle late. ``rob_commit_ready`` drops for one cycle after it,
+  in case it starts a walk.
+
 Rename loop
 -----------
 
@@ -142,7 +196,7 @@ group N wrote. Only three things sit between the map flops and themselves:
 
 Everything else is kept out of the loop. The dependency compares and prefix
 counts are in the prepare stage, the busy reads in the ready stage, and the
-big read muxes (17:1 map reads, 192:1 and 128:1 busy reads) read the map flops
+big read muxes (17:1 map reads, 160:1 and 128:1 busy reads) read the map flops
 without feeding them. The window refill from the FIFO array is a second loop on
 the head pointer, and it is kept apart from the first.
 
@@ -209,8 +263,8 @@ A physical register is always in one of four places. It is mapped by the
 speculative map, held as an old tag in the history row of an uncommitted group,
 on its way from a commit to the tail, or in the free list. The map
 always holds 17 predicate tags and one flag tag, so the free list holds at
-most ``NUM_PHYS_PRED`` - 17 predicate tags or 127 flag tags. We round up
-to the eight banks:
+most ``NUM_PHYS_PRED`` - 17 predicate tags or 127 flag tags. Each FIFO has one
+entry more, which is a whole number of rows of eight:
 
 .. list-table::
    :header-rows: 1
@@ -220,30 +274,30 @@ to the eight banks:
      - Most tags
      - Capacity
      - Head pointer
-   * - Predicate, 192 registers
-     - 175
-     - 176 (22 rows of 8)
-     - 8 bits, modulo 176
-   * - Predicate, 224 registers
-     - 207
-     - 208 (26 rows of 8)
-     - 8 bits, modulo 208
+   * - Predicate, 160 registers
+     - 143
+     - 144 (18 rows of 8)
+     - 8 bits, modulo 144
    * - Flag, 128 registers
      - 127
      - 128 (16 rows of 8)
      - 7 bits
 
-Because the capacity exceeds the largest occupancy by one, tail minus head
-gives the free count without a wrap bit. The arrays take 176 x 8 + 128 x 7 =
-2,304 flops, and the windows 8 x 8 + 8 x 7 = 120.
+At other legal values the predicate capacity is ``NUM_PHYS_PRED`` - 16.
+Because the capacity exceeds the largest occupancy by one, a list cannot fill
+up, and the distance from head to tail gives the free count without a wrap
+bit. A restore sets the count that way from the restored head. Otherwise the
+count register follows the pops, pushes and rewinds. The arrays take
+144 x 8 + 128 x 7 = 2,048 flops, and the windows 8 x 8 + 8 x 7 = 120.
 
 Sustained commit distance
 -------------------------
 
 At one group per cycle, ``dec_ready`` needs eight tags beyond the pops owed in
-each cycle, because the previous cycle accepted a group. A group accepted in
-cycle a holds its tags, from the point of view of that decision, from cycle a
-until its freed tags are counted again:
+each cycle, because the previous cycle accepted a group. The interface
+promises that ``dec_ready`` counts a commit in cycle C from the decision made
+in C+4 on. A group accepted in cycle a therefore holds its tags, from the point
+of view of that decision, from cycle a until its freed tags are counted again:
 
 * it leaves in a+4 and commits in a+4+D, where D is the commit distance,
 * its freed tags are counted from four cycles after the commit, a+8+D.
@@ -268,18 +322,16 @@ holds (17 or 1). This gives:
      - 143
      - 8
      - 136
-   * - Predicate, 192 registers
-     - 175
-     - 12
-     - 168
-   * - Predicate, 224 registers
-     - 207
-     - 16
-     - 200
    * - Flag, 128 registers
      - 127
      - 6
      - 120
+
+At D = 9 the predicate list would need 144 tags, one more than it has. The
+RTL already counts a commit in the decision made in C+3, which the interface
+allows, and by the same count it holds one cycle more of distance on each
+list (9 and 7). We specify 8 and 6, and the sustained bench runs must keep
+their commit distance within them.
 
 With 64 flag registers the flag list could not sustain one eight-writer group
 per cycle at any distance, since 8 x 8 + 8 = 72 already exceeds 63. This is
@@ -291,7 +343,7 @@ D = 55.
 Busy tables
 ===========
 
-The predicate busy table has 192 bits and the flag table 128. A bit is set when
+The predicate busy table has 160 bits and the flag table 128. A bit is set when
 its tag is allocated, at the end of cycle 3 of the group, and cleared by a
 writeback port at the end of the cycle in which the writeback arrives. If both
 meet on one tag in one cycle, the set wins, which a legal back end does not
@@ -327,9 +379,15 @@ after the checkpointed operation.
      - Predicate head in [7:0], flag head in [14:8], checkpointed slot in
        [17:15] and a valid bit in [18]. Bits [27:19] are written 0.
 
-A flush must be checked in the flush cycle, and the SRAM answers a cycle later,
-so the valid bit and slot that the check uses are the copies in the 64 x 4
-flops. The restore reads only the maps and heads from the SRAMs.
+The check uses the copies of the valid bit and slot in the 64 x 4 flops,
+because the flush pins index them in the flush cycle, before an SRAM read
+could answer. The
+restore reads only the maps and heads from the SRAMs. It reads them in F+1,
+and only for a valid restore. An invalid restore therefore does not take the
+single port from the snapshot write of the group in cycle 3, which keeps its
+valid bit. A valid restore takes the port from the group renamed in F, which
+it squashes. The snapshot is registered at the end of F+2 and loaded into the
+maps and heads at the end of F+3.
 
 History buffer
 --------------
@@ -373,10 +431,20 @@ of undone writers, so the new tags are not read back. They come from the ready
 stage's registers, which exist for dispatch anyway.
 
 The write port serves the ready stage's row writes and, during recovery, the
-clearing of the write bits of undone slots through the write mask. The read
-port serves commit and the walk, which is why commits stop during a walk. A
-read of a row written in the same cycle returns the old row, so a walk begins
-after the last row of the squashed pipeline has been written.
+clearing of the write bits of undone slots through the write mask. A restore
+clears row G in F+2, when the group renamed in F+1 also has a row to write.
+The clear takes the write port of all eight register files, and that row
+write is dropped. The group is squashed and its ID lies past the new tail, so
+its row is never read. The row of the group renamed in F is written in F+1 and
+does no harm.
+
+The read port serves commit and the walk, which is why commits stop during a
+walk. A read of a row written in the same cycle returns the old row. A walk
+therefore waits in F+2, while the group renamed in F+1 writes its row, and
+reads from F+3. A commit of G in F+1 or F+2 of its own restore reads row G
+before the clear lands. A read-correction register remembers the slots being
+cleared and masks their write bits in the read data. Such a commit then frees
+only the kept slots.
 
 Clocks, resets and modes
 ========================
@@ -428,8 +496,9 @@ Floorplan
 Outline
 -------
 
-We size the outline from about 50,000 cells at an ASAP7 average and from the
-macros' own areas in their LEFs:
+We estimate the outline from the cell counts of the first synthesis at 160
+registers (see Number of predicate registers), at ASAP7 averages, and from
+the macros' own areas in their LEFs:
 
 .. list-table::
    :header-rows: 1
@@ -438,12 +507,12 @@ macros' own areas in their LEFs:
    * - Item
      - Count
      - Area (um²)
-   * - Scan flops (SDFHx1, 1.35 x 0.27 um)
-     - 5,300
-     - 1,932
+   * - Flops, as scan flops (SDFHx1, 1.35 x 0.27 um)
+     - 5,815
+     - 2,120
    * - Other cells at 0.324 x 0.27 um
-     - 44,700
-     - 3,910
+     - 48,841
+     - 4,273
    * - fakeram7_64x28 (14.63 x 6.0 um)
      - 7
      - 614
@@ -452,26 +521,27 @@ macros' own areas in their LEFs:
      - 1,873
    * - Total
      -
-     - 8,329
+     - 8,880
 
 At 46% starting utilization (cells and macros over the core) the core is
-8,329 / 0.46 = 18,107 um². A rectangle of 1.3 to 1 gives 153.4 um by 118.0 um,
-which is 437 rows of 0.27 um. The cell average comes to 0.117 um², and the
-macros take 13.7% of the core. The outline is fixed from the first synthesis
-and joins the limits at RTL freeze.
+8,880 / 0.46 = 19,303 um². A rectangle of 1.3 to 1 gives 158.4 um by 121.9 um,
+which is 451 rows of 0.27 um. The cell average comes to 0.117 um², and the
+macros take 12.9% of the core. The figures below use this estimate. The flow
+sets the outline from the cell area that synthesis reports, and the run that
+sets it records the figures. The outline joins the limits at RTL freeze.
 
 Macros
 ------
 
 * The checkpoint column holds the seven 64x28 stacked against the west core
-  edge at mid-height (42 um tall, from y = 38 um to 80 um). They are mirrored
+  edge at mid-height (42 um tall, from y = 40 um to 82 um). They are mirrored
   (MY) so that their pins, which are on one edge in M4, face east toward the
   map.
 * The history buffer is two columns of four 64x64 against the east edge, R0 so
   that the pins face west, slot 0 at the north. A column is 112 um tall, which
-  leaves 3 um at either end. A channel of at least 5 um is kept west of each
-  column for pin access and hold buffers, and the columns with their channels
-  take the east 26.7 um of the core.
+  leaves about 5 um at either end. A channel of at least 5 um is kept west of
+  each column for pin access and hold buffers, and the columns with their
+  channels take the east 26.7 um of the core.
 * Macros are on the manufacturing grid and on track, and only R0, MX, MY or
   R180 are used.
 
@@ -486,7 +556,7 @@ Logic regions
 * The AXI slave sits in the north-west corner.
 * The sensor keep-out is a 12 x 12 um placement blockage with routing
   blockages on M1 to M3, centred at 60% of the core width and height
-  (x = 92.0 um, y = 70.8 um). It takes 0.8% of the core. No cell and no M1 or
+  (x = 95.0 um, y = 73.1 um). It takes 0.7% of the core. No cell and no M1 or
   M2 rail is there. The tag buses pass beside it, and the placement density
   around it is held down rather than packed.
 
@@ -511,26 +581,26 @@ on M4 and M5 and 0.064 um on M6, and we allow one pin per two tracks.
      - decode
      - 234
      - M5
-     - 1,598
-     - 22.5 um of 153.4
+     - 1,650
+     - 22.5 um of 158.4
    * - South
      - dispatch
      - 543
      - M5
-     - 1,598
-     - 52.1 um of 153.4
+     - 1,650
+     - 52.1 um of 158.4
    * - East
      - reorder buffer, writeback
      - 74
      - M6
-     - 922
-     - 9.5 um of 118.0
+     - 952
+     - 9.5 um of 121.9
    * - West
      - AXI4-Lite, test, clocks, resets
      - 128
      - M4, M6
-     - 791 and 922
-     - 12.3 um of 76.0
+     - 832 and 952
+     - 12.3 um of 79.9
 
 The east pins are on M6 because the history columns block M4 over 112 um of
 that edge. On the west edge M4 is free above and below the checkpoint column.
@@ -594,14 +664,14 @@ The requirements count each 64x28 at 1.5 mW and each 64x64 at 3 mW, which
 gives 7 x 1.5 + 8 x 3 = 34.5 mW. We estimate the logic from its capacitance at
 0.7 V and 770 MHz:
 
-* clock pins and clock wires of 5,300 flops at about 2.5 fF each:
-  5,300 x 2.5 fF x 0.49 V² x 0.77 GHz = 5.0 mW,
-* 44,700 other cells switching in 15% of cycles at about 1.2 fF:
-  3.0 mW,
+* clock pins and clock wires of 5,815 flops at about 2.5 fF each:
+  5,815 x 2.5 fF x 0.49 V² x 0.77 GHz = 5.5 mW,
+* 48,841 other cells switching in 15% of cycles at about 1.2 fF:
+  3.3 mW,
 * flop internal power and leakage, about 2 mW.
 
-That is about 10 mW, and we size the grid for 15 mW. The block then draws
-about 50 mW, or 70 mA a rail, 2.8 W/mm² on average and 12.8 W/mm² over the
+That is about 11 mW, and we size the grid for 15 mW. The block then draws
+about 50 mW, or 70 mA a rail, 2.6 W/mm² on average and 12.8 W/mm² over the
 history columns. These are estimates until the power of the sustained workload
 is measured.
 
@@ -613,7 +683,10 @@ block's own drop from those points, 21 mV at 0.7 V.
 
 We estimated the drop with a resistor model of the M8 and M9 mesh at 0.4 Ω a
 square, as sign-off takes both layers, with the loads above lumped at the strap
-crossings, and added the lower layers by hand:
+crossings, and added the lower layers by hand. The model was set up for a
+core of 153.4 by 118.0 um, the size estimate made before the first synthesis,
+and we have not run it again for the outline above. That outline has the same
+6 VDD and 12 VSS points.
 
 .. list-table::
    :header-rows: 1
@@ -656,9 +729,9 @@ Scan and clock gating
 
 Full scan covers all flops except the first stages of the synchronizers. There
 are eight chains. Chains 0 to 6 are in the core domain and balanced, about
-5,150 flops or 736 each, and chain 7 holds the AXI domain's flops. No chain
-mixes domains. Chains are stitched by placement. SDFH has only QN, so the chains
-invert.
+5,740 flops or 820 each, and chain 7 holds the AXI domain's flops, about 70.
+No chain mixes domains. Chains are stitched by placement. SDFH has only QN, so
+the chains invert.
 
 RTL clock gates sit behind ``prn_clock_gate`` (an ICG whose SE comes from
 ``scan_en``) on the free-list banks, the write-data registers of both memories,
@@ -733,11 +806,13 @@ The ports are built to these budgets:
   the raw demand (a popcount of eight bits and a compare) at 45%.
 * ``disp_*``, ``dec_ready`` and ``rob_commit_ready`` come from flops, the two
   readies through one gate with the synchronized reset.
-* The flush check in the flush cycle is shallow. It is a 64:1 mux of the
-  checkpoint flops and compares with the registered head and tail, in 545 ps
-  or 523 ps.
-* The group on ``disp_*`` in a flush cycle is not withdrawn, because 55% in
-  and 45% out leave no time.
+* In the flush cycle the flush pins only index the dispatched groups and the
+  checkpoint flops (64:1 muxes), and the results are registered within the
+  545 ps or 523 ps left inside the block. The check and the squash run in the
+  next cycle (see Flush timing).
+* The groups on ``disp_*`` in the flush cycle and the next are not
+  withdrawn. For the first, 55% in and 45% out leave no time, and the second
+  leaves in the cycle of the check.
 
 SRAM paths
 ----------
@@ -764,12 +839,12 @@ Vt plan and ECO headroom
 * The 770 MHz base is built LVT first, with SLVT on at most 15% of the cells
   and a final utilization near 60%.
 * The ECO rounds may resize, swap Vt up to the 28% cap, buffer, and move at
-  most 3% of the standard cells. The 13 points between 15% and 28% are about
-  6,500 cells that can still go to SLVT, and 3% is about 1,500 cells that may
-  move.
+  most 3% of the standard cells. Counted on the first synthesis, the 13
+  points between 15% and 28% are about 7,100 cells that can still go to SLVT,
+  and 3% is about 1,600 cells that may move.
 * SLVT gains about 15% a stage at SS. A path of about 1 ns of logic that is
   62.5 ps short needs roughly 40% of its stages in SLVT, some 17 cells. The
-  6,500 cells cover several hundred such paths, which leaves room for the
+  7,100 cells cover several hundred such paths, which leaves room for the
   slack that routing takes after the placed gate.
 * The RTL, macros, pins, power grid and clock tree structure stay as they are
   in each round, though clock buffers may be resized.
