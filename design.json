@@ -31,7 +31,7 @@
   "model": "tb/prn_model.sv",
   "macros": ["fakeram7_64x28", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/narva_prn.sdc", "constraints/environment.sdc"]},
   "goal": {"figure": "group_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

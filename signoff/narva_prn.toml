@@ -25,6 +25,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS IN FUNCTIONAL MODE
+# The flow times the scan inputs and outputs at their shift budget of 30%, taken of the functional clocks, so that
+# the scan enable tree and the chains get hold repair.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

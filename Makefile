@@ -1,0 +1,65 @@
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= build/narva_prn
+RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the
+# command line. DFFHQx4 has no scan twin. Synthesis also stays off SLVT.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME)
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOW_SDC = constraints/narva_prn.sdc constraints/environment.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl
+
+.PHONY: synth floorplan place ci ci-flow check-floorplan clean
+
+# STAGES
+# Each stage restarts when its own inputs change. ORFS's do- targets then run
+# the stage alone, because ORFS's own dependency checks would rerun synthesis
+# with the wrong cell list or miss a changed hook.
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_SDC)
+	$(ORFS) clean_synth
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) clean_floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(ORFS) clean_place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+# Metrics reports cost time at every stage and CI reads none of them.
+ci-flow: export SKIP_REPORT_METRICS = 1
+
+CI_CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/ci_checks.tcl
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_grid ODB_FILE=$(RESULTS)/2_floorplan.odb CHECK_GRID=1
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_flow_sdc ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/narva_prn.sdc
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_func ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/func.sdc
+	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/shift.sdc
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
+
+ci: ci-flow
+	scripts/sim_four_state.sh
+	signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_CORES)
+	signoff run signoff/narva_prn.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early -j $(NUM_CORES)
+
+ODB ?= $(RESULTS)/3_place.odb
+check-floorplan:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ODB) run RUN_SCRIPT=scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(WORK_HOME)

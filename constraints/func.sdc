@@ -1,0 +1,6 @@
+# MODE
+# Scan shift and the reset bypass are off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/narva_prn.sdc

@@ -1,0 +1,53 @@
+# DESIGN
+export PLATFORM      = asap7
+export DESIGN_NAME   = narva_prn
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE      = constraints/narva_prn.sdc
+
+# MACROS
+MACRO_MASTERS          = fakeram7_64x28 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS AND LIBRARIES
+# LVT comes first, so flops, ties, taps and clock buffers are LVT. SLVT is
+# left to timing repair, and the Makefile keeps synthesis off it.
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# The stock FAx1/HAxp5 adder map and Yosys's own ABC pass give slow logic on
+# ASAP7 at this size, so adders are left to the flow's ABC run alone.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# FLOORPLAN
+# Sized from the first synthesis at NUM_PHYS_PRED = 160: its 7,154 um2 of
+# standard cells and the 2,487 um2 of the SRAMs fill 46% of this core. The die
+# is 1.3 to 1 and leaves a 2.16 um margin around the core.
+export DIE_AREA            ?= 0 0 169.884 130.680
+export CORE_AREA           ?= 2.160 2.160 167.724 128.520
+export FOOTPRINT_TCL        = flow/pins.tcl
+export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = flow/macros.tcl
+export PRE_TAPCELL_TCL      = flow/keepout.tcl
+export PDN_TCL              = flow/pdn.tcl
+export MACRO_ROWS_HALO_X    = 1
+export MACRO_ROWS_HALO_Y    = 1
+
+# PLACEMENT
+export PLACE_DENSITY           = 0.60
+export PRE_GLOBAL_PLACE_TCL    = flow/place.tcl
+export POST_GLOBAL_PLACE_TCL   = flow/global_place_done.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# RUN
+export NUM_CORES ?= 8
+export OR_SEED    = 7
