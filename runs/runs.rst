@@ -1,0 +1,51 @@
+====
+Runs
+====
+
+Each row is one run of the project flow, or a trial that decided something. WNS and TNS are setup figures at the
+slow corner (SS, 0.63 V, 100 C) against 1.2987 ns unless a column says otherwise. Figures that rest on the SRAMs'
+typical-only views are estimates. The records below the table give the cause and fix for each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth-1
+     - c924841
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,515 um2 (160 registers)
+     - `synth-1 <synth-1.rst>`_
+   * - trial-flush
+     - before c924841
+     - global placement (scratch script)
+     - -527 at 1.25 ns, then -6.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 165 x 125 um
+     - `trial-flush <trial-flush.rst>`_
+   * - place-1
+     - 15b718d
+     - detailed placement
+     - -103.0 (-112.8 at 1.25 ns)
+     - -275.6 (-304.8 at 1.25 ns)
+     - n/a (ideal clocks)
+     - 0.37% of tiles (placer estimate)
+     - n/a
+     - die 169.884 x 130.680 um, 47.2%
+     - `place-1 <place-1.rst>`_
