@@ -75,6 +75,7 @@ module narva_prn #(
   output wire [1:0]   axi_rresp
 );
 
+  wire early_core_reset;
   wire core_reset;
   wire axi_reset;
   wire [9:0] readback_address;
@@ -90,7 +91,7 @@ module narva_prn #(
     .clock(clk_core),
     .reset_n_in(rst_core_n),
     .test_mode(test_mode),
-    .reset(core_reset)
+    .reset(early_core_reset)
   );
 
   prn_reset_sync axi_reset_sync (
@@ -98,6 +99,17 @@ module narva_prn #(
     .reset_n_in(rst_axi_n),
     .test_mode(test_mode),
     .reset(axi_reset)
+  );
+
+  // CORE RESET DELAY
+  // The renamer enters and leaves reset two core edges after the early reset. This gives the AXI slave a clk_axi
+  // edge to close its readies on the early reset before the renamer is in reset.
+  prn_reset_delay core_reset_delay (
+    .clock(clk_core),
+    .early_reset(early_core_reset),
+    .reset_n_in(rst_core_n),
+    .test_mode(test_mode),
+    .reset(core_reset)
   );
 
   // RENAMER
@@ -151,7 +163,10 @@ module narva_prn #(
   prn_axi_slave axi_slave (
     .clock(clk_axi),
     .reset(axi_reset),
+    .early_core_reset(early_core_reset),
     .core_reset(core_reset),
+    .core_reset_n_in(rst_core_n),
+    .test_mode(test_mode),
     .scan_enable(scan_en),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),

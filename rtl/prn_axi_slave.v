@@ -2,7 +2,10 @@
 module prn_axi_slave (
   input  wire        clock,
   input  wire        reset,
+  input  wire        early_core_reset,
   input  wire        core_reset,
+  input  wire        core_reset_n_in,
+  input  wire        test_mode,
   input  wire        scan_enable,
 
   // WRITE CHANNELS
@@ -55,10 +58,22 @@ module prn_axi_slave (
   reg ar_held;
   reg r_valid;
 
+  // CORE RESET
+  // The slave sees the core reset only through this flop, so that no core-domain flop reaches an AXI output. It rises
+  // at the first clk_axi edge after the early reset rises, which is no later than the edge at which the renamer
+  // enters reset, and falls at the first clk_axi edge after the renamer has left it.
+  reg core_reset_sampled;
+
+  always @(posedge clock) begin
+    core_reset_sampled <= early_core_reset | core_reset;
+  end
+
+  // In test mode the pin drives the slave directly, as it drives the reset nets.
+  wire core_offline = test_mode ? ~core_reset_n_in : core_reset_sampled;
+
   // HANDSHAKES
-  // The readies are gated by both resets after their flops, because a core reset can begin at a core edge in the
-  // middle of an AXI cycle and no transfer may be accepted while the logic behind the port is in reset.
-  wire accepting = ~reset & ~core_reset;
+  // The readies are gated after their flops, so that they fall in the first cycle in which either reset is seen.
+  wire accepting = ~reset & ~core_offline;
 
   assign axi_awready = aw_ready & accepting;
   assign axi_wready = w_ready & accepting;
@@ -77,7 +92,7 @@ module prn_axi_slave (
   wire aw_held_next = (aw_held | aw_taken) & ~write_received;
   wire w_held_next = (w_held | w_taken) & ~write_received;
   wire b_valid_next = write_received | (b_valid & ~b_taken);
-  wire write_accepted = write_status & ~write_reset_seen & ~core_reset;
+  wire write_accepted = write_status & ~write_reset_seen & ~core_offline;
 
   always @(posedge clock) begin
     if (reset) begin
@@ -94,7 +109,7 @@ module prn_axi_slave (
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       b_valid <= b_valid_next;
-      write_reset_seen <= (aw_held | w_held) & ~write_received & (write_reset_seen | core_reset);
+      write_reset_seen <= (aw_held | w_held) & ~write_received & (write_reset_seen | core_offline);
       error_clear <= clear_mask & {6{write_received & write_accepted}};
     end
   end
@@ -106,7 +121,7 @@ module prn_axi_slave (
   wire read_mapped = (readback_address <= IN_FLIGHT_ADDRESS)
                    | ((readback_address >= PRED_MAP_FIRST) & (readback_address <= PRED_MAP_LAST))
                    | (readback_address == FLAG_MAP_ADDRESS);
-  wire read_accepted = read_mapped & ~core_reset;
+  wire read_accepted = read_mapped & ~core_offline;
 
   always @(posedge clock) begin
     if (reset) begin
