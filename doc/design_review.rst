@@ -181,8 +181,8 @@ covered-by column has not run yet for those rows.
      - ``rob_commit_ready`` stayed high during a core reset, so a commit sent
        then was taken by logic that discarded it.
      - medium
-     - ``rob_commit_ready`` and ``dec_ready`` are masked by the synchronized
-       reset and are low from the first cycle of the internal reset.
+     - ``rob_commit_ready`` and ``dec_ready`` are masked by the internal core
+       reset after their flops and are low from its first cycle.
      - ``+test=reset_core``
      - directed RTL test, handled
    * - F1

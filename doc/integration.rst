@@ -82,13 +82,20 @@ Resets
 through a two-flop synchronizer in its domain and is constrained to one core
 period from its pin to the first stage. Each must be held low for at least
 four rising edges of its clock (Interface specification, section Resets).
+
 A core reset alone clears the renamer and discards all groups in flight, so
-dispatch and the reorder buffer must restart with it. ``dec_ready``,
-``rob_commit_ready`` and the AXI readies are masked by the synchronized core
-reset after their flops. They are low from the first cycle of the internal
-reset, before its flops are cleared. An AXI reset alone clears only the
-slave. With ``test_mode`` high the pins drive the internal resets directly,
-for the tester.
+dispatch and the reorder buffer must restart with it. The renamer enters and
+leaves reset two core cycles after the synchronizer output rises and falls.
+It still takes groups and commits in the first two of those cycles, and they
+are lost with the rest. ``dec_ready`` and ``rob_commit_ready`` are masked by
+the internal core reset after their flops, so they are low from its first
+cycle, before the flops are cleared. The AXI readies fall at a ``clk_axi``
+edge no later than the one at which the renamer enters reset, and rise at the
+first ``clk_axi`` edge after it has left reset.
+
+An AXI reset alone clears only the slave. With ``test_mode`` high the pins
+drive the internal resets directly, for the tester, and every ready output
+falls with the core reset pin.
 
 Rules for the neighbours
 ========================
@@ -146,9 +153,10 @@ Port timing
 The port budgets are the shares of the period in the locked limits, and the
 Narva-PRN plan gives them in ps at both bins (section Port budgets). Inputs are
 assumed to be driven by BUFx4_ASAP7_75t_L, and outputs to see 4 fF. All
-outputs are driven from flops, and the two ready outputs pass one gate
-with the synchronized reset after it. The core must keep its side of each
-path within the rest of the period.
+outputs are driven from flops. ``dec_ready`` and ``rob_commit_ready`` pass
+one gate with the internal core reset after it, and the AXI readies are ANDs
+of ``clk_axi`` flops only. The core must keep its side of each path within
+the rest of the period.
 
 Power and IR drop
 =================

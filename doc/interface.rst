@@ -472,7 +472,7 @@ Decode must keep the following rules:
   cycle. The only exception is the cycle after a cycle with
   ``rob_flush_valid`` = 1, in which decode may withdraw the group or present
   another one. A flush thus cancels a group that is waiting on the link.
-* From L2 of a core reset (see Resets) until the first cycle with
+* From L4 of a core reset (see Resets) until the first cycle with
   ``dec_ready`` = 1 after it, the link may change freely. Any group fits
   the free lists after a reset.
 * At most one operation of a group asks for a checkpoint. Decode starts a new
@@ -501,7 +501,7 @@ and ``FLAG_FREE`` count them from C+4 at the latest.
 
 ``rob_commit_ready`` is 1 except in these cases:
 
-* From L2 of a core reset to H3 (see Resets).
+* From L4 of a core reset to H5 (see Resets).
 * From the cycle after a valid walk flush until the walk has applied its
   last row (see Walk).
 * In the cycle after a flush that arrives during recovery or in the cycle
@@ -839,7 +839,8 @@ Transfers and responses
      - SLVERR, no effect.
    * - Write to an unmapped address
      - SLVERR, no effect.
-   * - Transfer accepted before a core reset and not answered by its L2
+   * - Transfer accepted at or before L4 of a core reset and not answered
+       by L4
      - SLVERR, read data 0 (see Resets).
 
 AW and W may arrive in either order or together. The slave holds one write
@@ -867,63 +868,104 @@ before the AR handshake and until the R handshake.
 Resets
 ======
 
-Each reset pin goes through a two-flop synchronizer in its clock domain.
-We count the rising edges of the domain's clock at which the pin is sampled
-low as L1, L2, and so on, and those at which it is sampled high again as H1,
-H2, and so on. The synchronized reset is high from L2 to H2, and the domain is
-in reset in the cycles between those two edges. Its flops take their reset
-values at L3 and keep them until H3, which is the first edge at which they
-load new state. A span from one edge to another covers the cycles that begin
-at the first edge and end at or before the second. No port accepts a transfer
-while the logic behind it is in reset, so the ready outputs are gated by the
-synchronized reset as well as driven from flops.
+Each reset pin goes through a two-flop synchronizer in its clock domain. We
+count the rising edges of the domain's clock at which the pin is sampled low
+as L1, L2, and so on, and those at which it is sampled high again as H1, H2,
+and so on. A span from one edge to another covers the cycles that begin at the
+first edge and end at or before the second. The synchronizer output is high
+from L2 to H2.
 
-Each pin must be held low for at least four rising edges of its clock,
-that is four of ``clk_core`` (5.2 ns at 770 MHz) for ``rst_core_n`` and four
-of ``clk_axi`` (10.4 ns) for ``rst_axi_n``. The minimum follows from the
+No port accepts a transfer while the logic behind it is in reset. Each ready
+output is driven from a flop of its own clock and gated after it by the reset
+as that clock sees it. It is therefore 0 from the first cycle in which the
+reset is seen, before the flops behind the port are cleared. ``dec_ready`` and
+``rob_commit_ready`` are gated by the internal core reset. The AXI readies are
+gated by ``clk_axi`` flops that hold the AXI reset and the slave's sample of
+the core reset, so no ``clk_core`` flop reaches an ``axi_*`` output.
+
+Each pin must be held low for at least four rising edges of its clock, that is
+four of ``clk_core`` (5.2 ns at 770 MHz) for ``rst_core_n`` and four of
+``clk_axi`` (10.4 ns) for ``rst_axi_n``. The minimum follows from the
 synchronizer. One edge may be lost when the pin changes near it, and the
-synchronized reset then stays high over the remaining three edges. The core
-needs one edge to clear its flops, and the slave sees a core reset only at a
-``clk_axi`` edge, which comes at alternate ``clk_core`` edges, so two are
-needed.
-The fourth edge is margin. The AXI reset uses the same count, although two
-edges would do.
+synchronizer output then stays high over the remaining three edges. The core
+reset needs two of those three. The renamer needs one edge to clear its flops,
+and the slave must see the reset at a ``clk_axi`` edge, which comes at
+alternate ``clk_core`` edges. With two edges sampled low, the early and
+internal core resets (see Core reset) together cover four consecutive core
+cycles, and the slave samples two of them. With a single edge they cover two
+core cycles with a gap between them, and the ``clk_axi`` edges can fall so
+that they sample neither. The fourth edge is margin. The AXI reset uses the
+same count, although two edges would do.
 
-In ``test_mode`` the pins drive the synchronized resets directly. The rest of
-this section assumes ``test_mode`` = 0.
+In ``test_mode`` the pins bypass the synchronizers and the two-cycle delay of
+the core reset. Each pin drives the internal reset of its domain directly, and
+``rst_core_n`` also drives the slave's view of the core reset. Every ready
+output, the AXI readies included, then falls with the core reset pin. The rest
+of this section assumes ``test_mode`` = 0.
 
 Core reset
 ----------
 
-A core reset alone clears the whole renamer to its reset state. Neither the
-decode link nor the commit link accepts a transfer while it lasts.
+The output of the core synchronizer is the early core reset, high from L2
+to H2. Two more ``clk_core`` flops delay it to the internal core reset, high
+from L4 to H4, which clears the renamer. The renamer's flops take their reset
+values at L5 and load new state from H5. The internal reset lasts as many
+cycles as the pin is sampled low.
 
-* ``dec_ready`` and ``rob_commit_ready`` are 0 from L2 to H3. The
-  synchronized reset masks them after their flops. They are therefore 0
-  already in the cycle that begins at L2, before the flops are cleared at
-  L3.
-* ``rob_flush_valid`` and the writeback buses are ignored from L2 to H2. From
-  H2 they are taken as usual. A flush in the cycle before L2 has no effect. A
-  flush in the cycle before H3 names no group in flight and sets error bit 8
-  at the end of the cycle that begins at H3.
-* ``disp_valid`` and the other ``disp_*`` outputs are 0 from L3 to H3. A group
-  that leaves in the cycle that begins at L2 is lost with the other groups in
-  flight, and dispatch and the reorder buffer restart with the renamer.
-* ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 0 from L2 to H2.
-  A transfer that was accepted before L2 and has no response on the bus by L2
-  is answered with SLVERR and read data 0. A response already on the bus stays
-  until it is taken.
+A core reset alone clears the whole renamer to its reset state. Up to L4 the
+renamer works as usual, and groups and commits that it takes in until then are
+lost with the other groups in flight. From L4 neither the decode link nor the
+commit link accepts a transfer.
 
-From H3 the renamer follows the normal rules. ``dec_ready`` is 1 again by the
-cycle after H3, and the first group may be accepted then. The AXI readies may
-rise from H2, and a transfer accepted after that is answered as usual, with
-the reset state if it reads the renamer.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Ports
+     - During a core reset
+   * - ``dec_ready``, ``rob_commit_ready``
+     - 0 from L4 to H5. The internal reset masks both after their flops, so
+       they are 0 already in the cycle that begins at L4, before the flops are
+       cleared at L5. ``rob_commit_ready`` is 1 again from H5, and
+       ``dec_ready`` can be 1 from H5.
+   * - ``disp_valid`` and the other ``disp_*``
+     - 0 from L5 to H5. A group that leaves in the cycle that begins at L4 is
+       lost with the other groups in flight, and dispatch and the reorder
+       buffer restart with the renamer. A group accepted at H5 leaves in the
+       cycle that begins at H9.
+   * - ``rob_flush_valid``, ``wb_*``
+     - Ignored from L4 to H4, and taken as usual from H4. A flush in the cycle
+       before L4 has no effect. A flush in the cycle before H5 names no group
+       in flight and sets error bit 8 at the end of the cycle that begins at
+       H5.
+   * - ``axi_arready``, ``axi_awready``, ``axi_wready``
+     - 0 from the first ``clk_axi`` edge at or after L3 to the first
+       ``clk_axi`` edge at or after H5. The readies thus fall at L3 when L1 is
+       a ``clk_axi`` edge and at L4 when it is not, and rise at H5 or H6
+       depending on the phase of H1.
+
+The slave samples the early and the internal core reset together in one
+``clk_axi`` flop, which gates its readies and selects the response. A transfer
+that was accepted at or before L4 and has no response on the bus by L4 is
+answered with SLVERR and read data 0. In practice this is a handshake at the
+``clk_axi`` edge at which the readies fall, and its response comes two core
+edges later. A write of which only the address or only the data had been
+accepted by then is completed after the reset, also with SLVERR. A transfer
+accepted at the ``clk_axi`` edge before (L1 or L2) is answered at L3 or L4
+with OKAY and valid data, because the renamer is not yet in reset. A response
+already on the bus stays until it is taken.
+
+From H5 the renamer follows the normal rules, and the first group may be
+accepted in the cycle that begins at H5. A transfer accepted after the AXI
+readies rise is answered as usual, with the reset state if it reads the
+renamer.
 
 AXI reset
 ---------
 
 An AXI reset alone clears only the slave. Renaming, commits, flushes and the
-sticky bits are not disturbed.
+sticky bits are not disturbed. The slave is reset by the synchronizer output
+itself, so its flops take their reset values at L3 and load new state from H3.
 
 * ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 0 from L2 to H2
   of ``clk_axi``.
@@ -975,8 +1017,8 @@ or 64 groups in flight.
      - As in Flush during recovery.
      - ``rob_commit_ready`` 0 from F2+1 and 1 again by F2+R+12, and
        ``dec_ready`` at most one cycle after it.
-   * - Core reset released (edge H3, see Resets)
-     - ``dec_ready`` 1 again in the cycle that begins at H3.
+   * - Core reset released (edge H5, see Resets)
+     - ``dec_ready`` 1 again in the cycle that begins at H5.
      - The same.
 
 R and W are defined in Walk. For an extended recovery R is counted back to
@@ -1055,8 +1097,9 @@ Requests that meet
        demand is used only once it has been held in a cycle with no flush and
        no recovery.
    * - Decode during a core reset
-     - Nothing is accepted, and the first cycle after the reset assumes eight
-       writers.
+     - A group accepted before L4 is lost with the groups in flight. Nothing
+       is accepted from L4 to H5. The first group can be accepted at H5,
+       whatever its demand.
    * - Writeback in or before the flush cycle of a squashed operation
      - Legal, and it clears the busy bit. No writeback may come for that
        operation after the flush cycle.
@@ -1068,7 +1111,9 @@ Requests that meet
    * - AXI read during recovery
      - OKAY, with any value held between the AR handshake and ``rvalid``.
    * - AXI read or write during a core reset
-     - Not accepted. A transfer accepted before is answered with SLVERR.
+     - Not accepted while the readies are 0 (see Resets). A transfer accepted
+       at the ``clk_axi`` edge at which they fall is answered with SLVERR, and
+       one accepted at the edge before with OKAY and valid data.
    * - AXI transfer during an AXI reset
      - Not accepted. A transfer accepted before is dropped.
    * - AXI read of ``STATUS`` during a clear

@@ -478,14 +478,38 @@ Clocks, resets and modes
   other flops use a synchronous reset, because no ASAP7 scan flop has an
   asynchronous one. In ``test_mode`` the pin drives the reset net in place of
   the synchronizer.
-* The ready outputs are gated by the synchronized resets after their flops.
-  No port then accepts a transfer in the cycle in which a reset has risen and
-  the flops are not yet cleared.
+* The core synchronizer gives the early core reset. Two more core flops
+  delay it by two cycles to the internal core reset, which clears the
+  renamer. The AXI slave samples the OR of the two in one ``clk_axi`` flop.
+  In ``test_mode`` the core pin drives the internal reset and the slave's
+  view of it directly.
+* The ready outputs are gated after their flops, ``dec_ready`` and
+  ``rob_commit_ready`` by the internal core reset and the AXI readies by that
+  ``clk_axi`` flop and the synchronized AXI reset. No port then accepts a
+  transfer in the cycle in which a reset has risen and the flops are not yet
+  cleared. The AXI readies close at the first ``clk_axi`` edge after the early
+  reset rises, which is no later than the edge at which the renamer enters
+  reset, and open at the first ``clk_axi`` edge after the renamer has left it.
 * Each clock-gate enable includes its domain's synchronous reset, so that
   gated flops reset too.
 * Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
   (both 1, both clocks at 100 MHz from the tester). Capture is timed by
   ``func``.
+
+We delay the core reset to keep it off the AXI ready outputs' timing path. The
+slave first gated its readies with the synchronizer output, a ``clk_core``
+flop that can change at the core edge in the middle of a ``clk_axi`` cycle.
+The path then starts a core period into the cycle, and at 1.2987 ns it has
+181.7 ps, the internal budget of 1480.4 ps for an ``axi_*`` output (see Port
+budgets) less that core period. In the first placement (run place-1) it missed
+1.2987 ns by 103 ps at ``axi_awready``, ``axi_arready`` and ``axi_wready``.
+From a ``clk_axi`` flop the same output has a whole ``clk_axi`` cycle, but the
+flop sees the early reset one or two core cycles after it rises, depending on
+the phase. The renamer therefore enters reset two core cycles after the early
+reset, when the readies are already low, and the slave keeps them low until
+the first ``clk_axi`` edge after the renamer has left reset. A core reset thus
+takes effect two cycles later and ends two cycles later, and the minimum pin
+length stays at four core edges.
 
 The interface specification gives what a reset of either domain alone does and
 the minimum reset lengths.
@@ -805,7 +829,9 @@ The ports are built to these budgets:
 * Decode fields go straight into flops. Only ``dec_ready``'s next value uses
   the raw demand (a popcount of eight bits and a compare) at 45%.
 * ``disp_*``, ``dec_ready`` and ``rob_commit_ready`` come from flops, the two
-  readies through one gate with the synchronized reset.
+  readies through one gate with the internal core reset. The AXI readies are
+  ANDs of ``clk_axi`` flops, and no ``clk_core`` flop reaches an ``axi_*``
+  output.
 * In the flush cycle the flush pins only index the dispatched groups and the
   checkpoint flops (64:1 muxes), and the results are registered within the
   545 ps or 523 ps left inside the block. The check and the squash run in the

@@ -148,8 +148,8 @@ module narva_prn_four_state_tb;
   end
 
   // HANDSHAKE TASKS
-  // AXI inputs change and readies are sampled at the clk_core falling edge just before a clk_axi rising edge,
-  // because a core reset can move the AXI readies at the clk_core edge in the middle of an AXI cycle.
+  // AXI inputs change and readies are sampled once per AXI cycle, at the clk_core falling edge just before a clk_axi
+  // rising edge. The readies are clk_axi flop outputs gated by clk_axi flops, so they only move at clk_axi edges.
   task wait_axi_sample;
     begin
       @(posedge clk_axi);
