@@ -11,6 +11,7 @@ module narva_prn_tb;
   logic clk_axi = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_axi_n = 1'b0;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -84,7 +85,7 @@ module narva_prn_tb;
     .clk_axi             (clk_axi),
     .rst_core_n          (rst_core_n),
     .rst_axi_n           (rst_axi_n),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .scan_in             (8'h00),
     .scan_out            (scan_out),
@@ -162,6 +163,7 @@ module narva_prn_tb;
     .clk_axi              (clk_axi),
     .rst_core_n           (rst_core_n),
     .rst_axi_n            (rst_axi_n),
+    .test_mode            (test_mode),
     .dec_valid            (dec_valid),
     .dec_ready            (dec_ready),
     .dec_op_valid         (dec_op_valid),
@@ -249,12 +251,14 @@ module narva_prn_tb;
   localparam int SHAPE_PRED_HEAVY = 4;
   localparam int SHAPE_SMALL = 5;
   localparam int SHAPE_QUIET = 6;
+  localparam int SHAPE_FULL = 7;
 
   // STIMULUS SETTINGS
   bit decode_on = 1'b0;
   int decode_percent = 100;
   int shape = SHAPE_MIXED;
   int checkpoint_percent = 30;
+  int checkpoint_slot = -1;           // -1 for any
   int reserved_percent = 0;
   int double_checkpoint_percent = 0;
   bit commit_on = 1'b0;
@@ -289,16 +293,20 @@ module narva_prn_tb;
   int         rob_oldest = 0;
   int         rob_next = 0;
   int         squashed_checkpoint [64];
+  int         committed_checkpoint [64];
 
   // FLUSH REQUESTS FROM THE TESTS
   localparam int PICK_YOUNGEST = 0;
   localparam int PICK_RANDOM = 1;
   localparam int PICK_OLDEST = 2;
   localparam int PICK_SECOND = 3;
+  localparam int PICK_MIDDLE = 4;
+  localparam int PICK_RECORD = 5;
 
   bit flush_request = 1'b0;
   bit request_walk = 1'b0;
   int request_pick = PICK_RANDOM;
+  int request_record = 0;             // sequence number for PICK_RECORD
   int request_keep = 2;               // 0, 1 or 2 for either
   int request_slot = -1;              // -1 for any
   int request_min_age = 1;            // cycles since the target left dispatch
@@ -310,6 +318,7 @@ module narva_prn_tb;
   bit raw_keep = 1'b0;
 
   bit flush_apply = 1'b0;             // the driven flush squashes
+  bit flush_compared = 1'b0;          // the driven flush meets a recovery
   int flush_target = 0;
   int flush_first_slot = 0;
   int last_flush_rows = 0;
@@ -332,7 +341,7 @@ module narva_prn_tb;
 
   task automatic new_group();
     int writers;
-    int checkpoint_slot;
+    int chosen_slot;
     logic [7:0] op_valid;
     logic [7:0] checkpoints;
 
@@ -352,7 +361,7 @@ module narva_prn_tb;
 
     case (shape)
       SHAPE_EMPTY: op_valid = '0;
-      SHAPE_FLAG_HEAVY, SHAPE_PRED_HEAVY: op_valid = 8'hff;
+      SHAPE_FLAG_HEAVY, SHAPE_PRED_HEAVY, SHAPE_FULL: op_valid = 8'hff;
       SHAPE_QUIET: op_valid = 8'($urandom);
       default: for (int s = 0; s < 8; s++) op_valid[s] = chance(90);
     endcase
@@ -384,6 +393,10 @@ module narva_prn_tb;
           pred_write = 1'b0;
           flag_write = 1'b0;
         end
+        SHAPE_FULL: begin
+          pred_write = 1'b1;
+          flag_write = 1'b1;
+        end
         default: begin
           pred_write = chance(55);
           flag_write = chance(25);
@@ -406,9 +419,11 @@ module narva_prn_tb;
     // one checkpoint per group
     checkpoints = 8'($urandom) & ~op_valid;
     if (op_valid != 0 && chance(checkpoint_percent)) begin
-      do checkpoint_slot = $urandom_range(0, 7); while (!op_valid[checkpoint_slot]);
-      checkpoints[checkpoint_slot] = 1'b1;
-      if (chance(double_checkpoint_percent) && checkpoint_slot < 7 && op_valid[7])
+      do chosen_slot = $urandom_range(0, 7); while (!op_valid[chosen_slot]);
+      if (checkpoint_slot >= 0 && op_valid[checkpoint_slot])
+        chosen_slot = checkpoint_slot;
+      checkpoints[chosen_slot] = 1'b1;
+      if (chance(double_checkpoint_percent) && chosen_slot < 7 && op_valid[7])
         checkpoints[7] = 1'b1;
     end
     dec_checkpoint <= checkpoints;
@@ -465,8 +480,10 @@ module narva_prn_tb;
     recovering_walk = 1'b0;
     recovery_target = -1;
     group_held = 1'b0;
-    for (int id = 0; id < 64; id++)
+    for (int id = 0; id < 64; id++) begin
       squashed_checkpoint[id] = -1;
+      committed_checkpoint[id] = -1;
+    end
   endfunction
 
   function automatic void record_dispatch();
@@ -536,8 +553,10 @@ module narva_prn_tb;
       group_held = 1'b0;
     end
 
-    if (rob_commit_valid && rob_commit_ready && rob_count() > 0)
+    if (rob_commit_valid && rob_commit_ready && rob_count() > 0) begin
+      committed_checkpoint[rob_id[rob_oldest % RECORDS]] = rob_checkpoint[rob_oldest % RECORDS];
       rob_oldest++;
+    end
 
     if (disp_valid === 1'b1 && !dropping) begin
       while (pending_next > pending_first && pending_accept[pending_first % QUEUE] < cycle - 4)
@@ -545,10 +564,10 @@ module narva_prn_tb;
       record_dispatch();
     end
 
-    // A flush that lands during a recovery turns it into a walk.
+    // A flush that extends a recovery turns it into a walk.
     if (flushed) begin
       apply_flush();
-      recovering_walk = recovering || rob_flush_walk;
+      recovering_walk = flush_compared || rob_flush_walk;
       recovering = 1'b1;
       recovery_start = cycle;
     end else if (recovering && cycle >= recovery_start + 2) begin
@@ -568,6 +587,7 @@ module narva_prn_tb;
     int keep;
     int slot;
     int first_slot;
+    bit compared;
     bit apply;
 
     flushing = 1'b0;
@@ -577,6 +597,7 @@ module narva_prn_tb;
     rob_flush_slot <= 3'($urandom);
     rob_flush_keep <= 1'($urandom);
     flush_apply <= 1'b0;
+    flush_compared <= 1'b0;
     if (!flush_request)
       return;
 
@@ -609,6 +630,8 @@ module narva_prn_tb;
       PICK_YOUNGEST: seq = candidates[count - 1];
       PICK_OLDEST: seq = candidates[0];
       PICK_SECOND: seq = candidates[(count > 1) ? 1 : 0];
+      PICK_MIDDLE: seq = candidates[count / 2];
+      PICK_RECORD: seq = request_record;
       default: seq = candidates[$urandom_range(0, count - 1)];
     endcase
     r = seq % RECORDS;
@@ -622,8 +645,9 @@ module narva_prn_tb;
     end
     first_slot = keep ? slot + 1 : 0;
 
-    // older flush point wins
-    apply = !recovering || recovery_target < rob_oldest
+    // older flush point wins, in F+1 and F+2 of a restore or during a walk
+    compared = recovering && (recovering_walk || cycle + 1 <= recovery_start + 2);
+    apply = !compared || recovery_target < rob_oldest
             || (seq - rob_oldest) * 8 + first_slot < (recovery_target - rob_oldest) * 8 + recovery_target_slot;
 
     rob_flush_valid <= 1'b1;
@@ -632,6 +656,7 @@ module narva_prn_tb;
     rob_flush_slot <= 3'(slot);
     rob_flush_keep <= 1'(keep);
     flush_apply <= apply;
+    flush_compared <= compared;
     flush_request = 1'b0;
     flushing = 1'b1;
     if (apply) begin
@@ -1053,6 +1078,7 @@ module narva_prn_tb;
     decode_percent = 100;
     shape = SHAPE_MIXED;
     checkpoint_percent = 30;
+    checkpoint_slot = -1;
     reserved_percent = 0;
     double_checkpoint_percent = 0;
     commit_on = 1'b1;
@@ -1153,6 +1179,76 @@ module narva_prn_tb;
     read_registers();
   endtask
 
+  // target committed during its restore
+  task automatic restore_and_commit(input int delay, input bit kept_only);
+    int target_id;
+    drain();
+    shape = SHAPE_FULL;
+    checkpoint_percent = 100;
+    checkpoint_slot = 3;
+    commit_on = 1'b0;
+    decode_on = 1'b1;
+    step(3);
+    stop_decode();
+    flush(1'b0, PICK_OLDEST, 1, -1);
+    target_id = rob_id[flush_target % RECORDS];
+
+    // The undone slots 4 to 7 keep their write bits until F+2, so the mask must not free them.
+    step(delay - 1);
+    raw_commit_mask = kept_only ? 8'h0f : 8'hff;
+    raw_commit_request = 1'b1;
+    step(1);
+
+    // committed target named again
+    if (delay == 1) begin
+      raw_flush(1'b1, target_id, 0, 1'b0);
+      expect_error(8, 6'b0);
+    end
+    quiesce();
+    check_status(6'b0);
+    read_registers();
+    defaults();
+    checkpoint_percent = 100;
+    commit_distance = 14;
+  endtask
+
+  // second flush in the comparison window
+  localparam int SECOND_LATER_SLOT = 0;
+  localparam int SECOND_SAME = 1;
+  localparam int SECOND_OLDER_WALK = 2;
+  localparam int SECOND_OLDER_RESTORE = 3;
+  localparam int SECOND_SQUASHED = 4;
+
+  task automatic flush_pair(input bit first_walk, input int gap, input int kind);
+    int squashed_id;
+    commit_distance = 40;
+    checkpoint_percent = 100;
+    traffic(30);
+    commit_on = 1'b0;
+    stop_decode();
+    if (rob_count() < 3)
+      bench_fail($sformatf("only %0d groups in flight ahead of a flush pair", rob_count()));
+    flush(first_walk, PICK_MIDDLE, 1, 3);
+    squashed_id = rob_id[(flush_target + 1) % RECORDS];
+
+    // walk gaps from 3 on count from W+1
+    if (first_walk && gap > 2)
+      gap = last_flush_rows + gap - 2;
+    step(gap - 1);
+    case (kind)
+      SECOND_LATER_SLOT: flush(1'b1, PICK_YOUNGEST, 1, 7);
+      SECOND_SAME: flush(first_walk, PICK_YOUNGEST, 1, 3);
+      SECOND_OLDER_WALK: flush(1'b1, PICK_OLDEST, 0, -1);
+      SECOND_OLDER_RESTORE: flush(1'b0, PICK_OLDEST, 1, -1);
+      default: begin
+        raw_flush(1'($urandom), squashed_id, $urandom_range(0, 7), 1'($urandom));
+        expect_error(8, 6'b0);
+      end
+    endcase
+    wait_recovery();
+    check_status(6'b0);
+  endtask
+
   task automatic test_restore();
     defaults();
     checkpoint_percent = 100;
@@ -1200,6 +1296,43 @@ module narva_prn_tb;
       flush(1'b0, PICK_OLDEST, 1, -1);
       wait_recovery();
     end
+
+    // Each group ID in turn is restored after a younger group has written its checkpoint at another slot.
+    shape = SHAPE_FULL;
+    commit_distance = 20;
+    for (int round = 0; round < 66; round++) begin
+      commit_on = 1'b1;
+      checkpoint_slot = round % 8;
+      decode_on = 1'b1;
+      step(1);
+      decode_on = 1'b0;
+      while (group_held)
+        step(1);
+      checkpoint_slot = (round + 3) % 8;
+      decode_on = 1'b1;
+      step(1);
+      stop_decode();
+      if (rob_count() < 2) begin
+        bench_fail($sformatf("%0d groups in flight for a restore under a younger checkpoint", rob_count()));
+        continue;
+      end
+      request_record = rob_next - 2;
+      flush(1'b0, PICK_RECORD, 1, -1);
+      wait_recovery();
+    end
+    defaults();
+    checkpoint_percent = 100;
+
+    // target committed in F+1, F+2 and F+3
+    for (int delay = 1; delay <= 3; delay++) begin
+      restore_and_commit(delay, 1'b0);
+      restore_and_commit(delay, 1'b1);
+    end
+
+    // A flush in F+1 or F+2 is compared with the restore, and one in F+3 is new.
+    for (int gap = 1; gap <= 3; gap++)
+      for (int kind = SECOND_LATER_SLOT; kind <= SECOND_SQUASHED; kind++)
+        flush_pair(1'b0, gap, kind);
     drain();
     quiesce();
     read_registers();
@@ -1249,7 +1382,7 @@ module narva_prn_tb;
       wait_recovery();
     end
 
-    // A flush during a restore comes in the next cycle and is older, because otherwise the outcome is free.
+    // flush during recovery
     commit_distance = 40;
     for (int round = 0; round < 4; round++) begin
       traffic(30);
@@ -1270,6 +1403,14 @@ module narva_prn_tb;
       flush(1'b1, PICK_YOUNGEST, 1, 6);
       wait_recovery();
     end
+
+    // Gaps 3 to 5 stand for W+1 to W+3, after the target's row was read.
+    for (int gap = 1; gap <= 5; gap++)
+      for (int kind = SECOND_LATER_SLOT; kind <= SECOND_SQUASHED; kind++)
+        flush_pair(1'b1, gap, kind);
+    defaults();
+    checkpoint_percent = 50;
+    commit_distance = 40;
 
     // walks with 64 groups in flight
     for (int round = 0; round < 2; round++) begin
@@ -1387,9 +1528,21 @@ module narva_prn_tb;
     check_status(previous);
   endtask
 
+  // older checkpoint at a slot other than the youngest group's
+  function automatic int other_slot_record();
+    int youngest_slot = rob_checkpoint[(rob_next - 1) % RECORDS];
+    if (rob_count() < 2 || youngest_slot < 0)
+      return -1;
+    for (int seq = rob_oldest; seq < rob_next - 1; seq++)
+      if (rob_checkpoint[seq % RECORDS] >= 0 && rob_checkpoint[seq % RECORDS] != youngest_slot)
+        return seq;
+    return -1;
+  endfunction
+
   task automatic test_errors();
     int seq;
     int reused;
+    int dropped;
     logic [13:8] previous;
     defaults();
     commit_distance = 20;
@@ -1476,6 +1629,53 @@ module narva_prn_tb;
       raw_flush(1'b0, reused, squashed_checkpoint[reused], 1'b1);
       expect_error(9, 6'b0);
     end
+
+    // Every group ID commits a checkpoint, then comes back without one. The restores are dropped one by one.
+    for (int round = 0; round < 2; round++) begin
+      drain();
+      checkpoint_percent = 100;
+      commit_distance = 4;
+      traffic(90);
+      drain();
+      checkpoint_percent = 0;
+      shape = SHAPE_QUIET;
+      commit_on = 1'b0;
+      decode_on = 1'b1;
+      step(80);
+      stop_decode();
+      shape = SHAPE_MIXED;
+      dropped = 0;
+      for (seq = rob_oldest; seq < rob_next; seq++) begin
+        if (rob_checkpoint[seq % RECORDS] >= 0 || committed_checkpoint[rob_id[seq % RECORDS]] < 0)
+          continue;
+        raw_flush(1'b0, rob_id[seq % RECORDS], committed_checkpoint[rob_id[seq % RECORDS]], 1'b1);
+        dropped++;
+      end
+      if (dropped < 64)
+        bench_fail($sformatf("only %0d group IDs reused after a committed checkpoint", dropped));
+      expect_error(9, 6'b0);
+    end
+
+    // checkpointed slot of each group
+    for (int round = 0; round < 3; round++) begin
+      drain();
+      checkpoint_percent = 100;
+      commit_on = 1'b0;
+      decode_on = 1'b1;
+      step(8);
+      stop_decode();
+      seq = other_slot_record();
+      if (seq < 0) begin
+        bench_fail($sformatf("no two checkpoints at different slots (%0d in flight)", rob_count()));
+        continue;
+      end
+      raw_flush(1'b0, rob_id[seq % RECORDS], rob_checkpoint[(rob_next - 1) % RECORDS], 1'b1);
+      expect_error(9, 6'b0);
+      request_record = seq;
+      flush(1'b0, PICK_RECORD, 1, -1);
+      wait_recovery();
+      check_status(6'b0);
+    end
     checkpoint_percent = 30;
 
     // leaky commit masks
@@ -1541,6 +1741,114 @@ module narva_prn_tb;
     read_registers();
   endtask
 
+  function automatic void check_write_held(input bit address_held, input bit data_held, input string phase);
+    if (address_held && axi_awready !== 1'b0)
+      bench_fail($sformatf("awready high while a write is held (%s)", phase));
+    if (data_held && axi_wready !== 1'b0)
+      bench_fail($sformatf("wready high while a write is held (%s)", phase));
+  endfunction
+
+  // A second request waits on the channel that the held write has used, until that write's response is taken.
+  task automatic held_write(input bit address_first);
+    bit taken;
+    bit address_taken;
+    bit data_taken;
+
+    // first write, one channel
+    axi_cycle();
+    if (address_first) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = STATUS;
+    end else begin
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0;
+      axi_wstrb = 4'hf;
+    end
+    do begin
+      #1ps;
+      taken = (address_first ? axi_awready : axi_wready) === 1'b1;
+      axi_cycle();
+    end while (!taken);
+
+    // second request on the same channel
+    if (address_first)
+      axi_awaddr = PRED_FREE;
+    else
+      axi_wdata = $urandom;
+    repeat (4) begin
+      #1ps;
+      check_write_held(address_first, !address_first, "other channel not yet sent");
+      axi_cycle();
+    end
+
+    // other channel of the first write
+    if (address_first) begin
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0;
+      axi_wstrb = 4'hf;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = STATUS;
+    end
+    do begin
+      #1ps;
+      check_write_held(address_first, !address_first, "other channel sent");
+      taken = (address_first ? axi_wready : axi_awready) === 1'b1;
+      axi_cycle();
+    end while (!taken);
+    if (address_first)
+      axi_wvalid = 1'b0;
+    else
+      axi_awvalid = 1'b0;
+
+    // response held back
+    repeat (3) begin
+      #1ps;
+      check_write_held(1'b1, 1'b1, "response not taken");
+      axi_cycle();
+    end
+    axi_bready = 1'b1;
+    do begin
+      #1ps;
+      taken = axi_bvalid === 1'b1;
+      if (!taken)
+        check_write_held(1'b1, 1'b1, "response not taken");
+      else if (axi_bresp !== OKAY)
+        bench_fail($sformatf("held STATUS write answered %0d", axi_bresp));
+      axi_cycle();
+    end while (!taken);
+    axi_bready = 1'b0;
+
+    // second write
+    if (address_first) begin
+      axi_wvalid = 1'b1;
+      axi_wdata = $urandom;
+      axi_wstrb = 4'hf;
+    end else begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = PRED_FREE;
+    end
+    while (axi_awvalid || axi_wvalid) begin
+      #1ps;
+      address_taken = axi_awvalid && axi_awready === 1'b1;
+      data_taken = axi_wvalid && axi_wready === 1'b1;
+      axi_cycle();
+      if (address_taken)
+        axi_awvalid = 1'b0;
+      if (data_taken)
+        axi_wvalid = 1'b0;
+    end
+    axi_bready = 1'b1;
+    do begin
+      #1ps;
+      taken = axi_bvalid === 1'b1;
+      if (taken && axi_bresp !== SLVERR)
+        bench_fail($sformatf("write to PRED_FREE after a held write answered %0d", axi_bresp));
+      axi_cycle();
+    end while (!taken);
+    axi_bready = 1'b0;
+  endtask
+
   task automatic test_axi();
     logic [11:0] unmapped [7] = '{12'h014, 12'h0fc, 12'h144, 12'h17c, 12'h184, 12'h200, 12'hffc};
     logic [31:0] data;
@@ -1593,6 +1901,11 @@ module narva_prn_tb;
     rready_percent = 100;
     bready_percent = 100;
 
+    // second write request while one is held
+    for (int round = 0; round < 4; round++)
+      held_write(round % 2 == 0);
+    read_registers();
+
     // reads during renaming
     defaults();
     decode_on = 1'b1;
@@ -1608,13 +1921,18 @@ module narva_prn_tb;
   endtask
 
   // read across a core reset
+  // The read starts from four cycles ahead of the pin to six after it. Only an AR handshake near L3 or L4 is
+  // answered with SLVERR, because the renamer enters its reset two edges after the synchronizer.
   task automatic read_across_core_reset(input int offset);
     logic [31:0] data;
     logic [1:0] response;
     fork
-      axi_read((offset % 2) ? PRED_FREE : FLAG_FREE, data, response);
       begin
         step(offset);
+        axi_read((offset % 2) ? PRED_FREE : FLAG_FREE, data, response);
+      end
+      begin
+        step(4);
         core_reset_pulse();
       end
     join
@@ -1636,12 +1954,13 @@ module narva_prn_tb;
       if (round % 3 == 2)
         flush(1'b0, PICK_RANDOM, 1, -1);
       step(round % 3);
+      // garbage in the cycles from L4 to H4, while the renamer ignores its inputs
       fork
         core_reset_pulse();
         begin
-          step(2);
+          step(4);
           garbage_on = 1'b1;
-          step(3);
+          step(4);
           garbage_on = 1'b0;
         end
       join
@@ -1737,6 +2056,65 @@ module narva_prn_tb;
     read_registers();
   endtask
 
+  // In test mode each pin drives its domain's reset directly, so the ready outputs fall with the pin.
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    drain();
+    quiesce();
+    test_mode = 1'b1;
+    step(2);
+
+    // core pin
+    if (dec_ready !== 1'b1 || rob_commit_ready !== 1'b1)
+      bench_fail("dec_ready or rob_commit_ready low ahead of a core reset in test mode");
+    rst_core_n = 1'b0;
+    #1ps;
+    if (dec_ready !== 1'b0 || rob_commit_ready !== 1'b0 || axi_arready !== 1'b0 || axi_awready !== 1'b0
+        || axi_wready !== 1'b0)
+      bench_fail("ready outputs not low as the core reset pin falls in test mode");
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    step(2);
+    if (dec_ready !== 1'b1)
+      bench_fail("dec_ready low two cycles after a core reset in test mode");
+    read_registers();
+
+    // AXI pin
+    axi_cycle();
+    if (axi_arready !== 1'b1)
+      bench_fail("arready low ahead of an AXI reset in test mode");
+    rst_axi_n = 1'b0;
+    #1ps;
+    if (axi_arready !== 1'b0 || axi_awready !== 1'b0 || axi_wready !== 1'b0)
+      bench_fail("AXI ready outputs not low as the AXI reset pin falls in test mode");
+    repeat (4) @(posedge clk_axi);
+    @(negedge clk_core);
+    rst_axi_n = 1'b1;
+    axi_gap = 0;
+    axi_read(CONFIG, data, response);
+    axi_gap = 2;
+    if (response !== OKAY || data[8:0] != 9'(NUM_PHYS_PRED))
+      bench_fail($sformatf("first read after an AXI reset in test mode gave %h, resp %0d", data, response));
+    traffic(40);
+    drain();
+    quiesce();
+
+    // the synchronizer back in place
+    test_mode = 1'b0;
+    step(2);
+    rst_core_n = 1'b0;
+    #1ps;
+    if (dec_ready !== 1'b1)
+      bench_fail("dec_ready low as the core reset pin falls outside test mode");
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    step(3);
+    read_registers();
+  endtask
+
   task automatic test_reset_both();
     defaults();
     for (int round = 0; round < 4; round++) begin
@@ -1758,6 +2136,9 @@ module narva_prn_tb;
       read_registers();
       traffic(80);
     end
+    test_mode_resets();
+    defaults();
+    traffic(80);
     drain();
     quiesce();
     read_registers();

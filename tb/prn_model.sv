@@ -5,6 +5,7 @@ module prn_model #(
   input  logic         clk_axi,
   input  logic         rst_core_n,
   input  logic         rst_axi_n,
+  input  logic         test_mode,
 
   // DECODE
   input  logic         dec_valid,
@@ -179,6 +180,7 @@ module prn_model #(
   int   recovery_youngest_seq;
   int   walk_low_cycle;
   int   recovery_end_cycle;
+  int   restore_low_until;
 
   // DEC_READY CONDITIONS FOR THE NEXT CYCLE
   bit   next_must_low;
@@ -190,7 +192,11 @@ module prn_model #(
   // RESET MIRRORS
   logic core_sync1;
   logic core_sync2;
-  logic core_reset_now;
+  logic core_delay1;
+  logic core_delay2;
+  logic core_early_now;                // synchronizer output, L2 to H2
+  logic core_reset_now;                // renamer reset, L4 to H4
+  logic slave_core_gate;               // the slave's clk_axi sample of both
   logic core_reset_last;
   int   core_release_cycle;
   int   core_reset_last_cycle;
@@ -292,6 +298,7 @@ module prn_model #(
     recovery_kind = RECOVERY_NONE;
     recovery_end_cycle = -100;
     walk_low_cycle = -100;
+    restore_low_until = -100;
     writeback_pred_valid_last = '0;
     writeback_flag_valid_last = '0;
     link_first_valid = -1;
@@ -615,10 +622,10 @@ module prn_model #(
       $display("model cycle %0d: flush group %0d slot %0d keep %b walk %b, %0d groups live, recovery %0d",
                cycle, rob_flush_group, rob_flush_slot, rob_flush_keep, rob_flush_walk, live_groups(), recovery_kind);
 
-    // During a recovery only an older flush point counts, and a group gone from flight is younger.
-    if (recovery_possible()) begin
-      if (recovery_kind == RECOVERY_RESTORE && cycle > recovery_flush_cycle + 1)
-        fail("bench fault: flush sent while the end of a restore is not known");
+    // During a recovery only an older flush point counts, and a group gone from flight is younger. A restore
+    // compares the flushes of F+1 and F+2 only, and takes a later one as a new flush.
+    if (recovery_kind == RECOVERY_WALK
+        || (recovery_kind == RECOVERY_RESTORE && cycle <= recovery_flush_cycle + 2)) begin
       if (seq < 0) begin
         set_sticky(8);
         return 1'b0;
@@ -662,6 +669,7 @@ module prn_model #(
       recovery_commit_bound = cycle + rows + 6;
     end else begin
       recovery_kind = RECOVERY_RESTORE;
+      restore_low_until = cycle + 4;
     end
     flush_count = flush_count + 1;
     return 1'b1;
@@ -825,6 +833,8 @@ module prn_model #(
     // dec_ready
     if (in_walk && rob_commit_ready !== 1'b1 && dec_ready !== 1'b0)
       fail("dec_ready high while the walk holds rob_commit_ready low");
+    if (cycle <= restore_low_until && dec_ready !== 1'b0)
+      fail($sformatf("dec_ready high %0d cycles after a restore's flush", cycle + 4 - restore_low_until));
     if (next_must_low && dec_ready !== 1'b0)
       fail($sformatf("dec_ready high although the specification holds it low (%s)", low_reason));
     if (next_must_high && !recovery_possible() && cycle > recovery_end_cycle && dec_ready !== 1'b1)
@@ -931,8 +941,8 @@ module prn_model #(
     return value;
   endfunction
 
-  // A transfer accepted before L2 of a core reset and not answered by L2 gets SLVERR. The outcome is free only
-  // when its handshake or its response falls on L2 itself.
+  // A transfer accepted before L4 of a core reset and not answered by L4 gets SLVERR. The outcome is free only
+  // when its handshake or its response falls on L4 itself.
   function automatic int reset_outcome(input int accepted_cycle, input int rise_cycle);
     if (core_reset_start < accepted_cycle)
       return 0;
@@ -1019,9 +1029,15 @@ module prn_model #(
 
   // AXI MONITOR, ONE CLK_AXI EDGE
   function automatic void axi_edge();
-    axi_reset_now = !axi_sync2;
+    axi_reset_now = (test_mode === 1'b1) ? rst_axi_n !== 1'b1 : !axi_sync2;
     axi_sync2 = axi_sync1;
     axi_sync1 = rst_axi_n;
+
+    // The slave samples the core's resets at its own edges, except in test mode where it follows the pin.
+    if (cycle >= 5 && ((test_mode === 1'b1) ? rst_core_n !== 1'b1 : slave_core_gate)
+        && (axi_arready !== 1'b0 || axi_awready !== 1'b0 || axi_wready !== 1'b0))
+      fail("AXI ready high while the core is in reset");
+    slave_core_gate = core_early_now || core_reset_now;
 
     // slave reset
     axi_edges = axi_edges + 1;
@@ -1038,9 +1054,6 @@ module prn_model #(
       write_hold = 1'b0;
       return;
     end
-
-    if (cycle >= 3 && core_reset_now && (axi_arready !== 1'b0 || axi_awready !== 1'b0 || axi_wready !== 1'b0))
-      fail("AXI ready high while the core is in reset");
 
     // response rules
     if (axi_rvalid === 1'b1 && !read_pending)
@@ -1133,6 +1146,9 @@ module prn_model #(
     last_flush_cycle = -100;
     core_sync1 = 1'b0;
     core_sync2 = 1'b0;
+    core_delay1 = 1'b0;
+    core_delay2 = 1'b0;
+    slave_core_gate = 1'b1;
     core_reset_last = 1'b1;
     core_release_cycle = 1 << 30;
     core_reset_last_cycle = 0;
@@ -1154,7 +1170,11 @@ module prn_model #(
     bit flush_applied;
 
     cycle = cycle + 1;
-    core_reset_now = !core_sync2;
+    // The renamer takes the synchronized reset two edges late, and test mode bypasses both stages.
+    core_early_now = (test_mode === 1'b1) ? rst_core_n !== 1'b1 : !core_sync2;
+    core_reset_now = (test_mode === 1'b1) ? rst_core_n !== 1'b1 : !core_delay2;
+    core_delay2 = core_delay1;
+    core_delay1 = core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_core_n;
 
@@ -1162,9 +1182,9 @@ module prn_model #(
       // outputs in reset
       if (!core_reset_last)
         core_reset_start = cycle - 1;
-      if (cycle >= 3 && (dec_ready !== 1'b0 || rob_commit_ready !== 1'b0))
+      if (cycle >= 5 && (dec_ready !== 1'b0 || rob_commit_ready !== 1'b0))
         fail("dec_ready or rob_commit_ready high during core reset");
-      if (cycle >= 4 && core_reset_last && (disp_valid !== 1'b0 || disp_group !== '0 || disp_op_valid !== '0
+      if (cycle >= 6 && core_reset_last && (disp_valid !== 1'b0 || disp_group !== '0 || disp_op_valid !== '0
                               || disp_src_tag !== '0 || disp_new_tag !== '0 || disp_old_tag !== '0
                               || disp_flag_src_tag !== '0 || disp_flag_new_tag !== '0 || disp_flag_old_tag !== '0
                               || disp_src_ready !== '0 || disp_merge_ready !== '0 || disp_flag_src_ready !== '0))
