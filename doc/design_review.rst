@@ -7,7 +7,8 @@ reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults that they could show. A second
 review of the same kind covered the interface rules that settle what the plan
 left open (S1 to S5). A third covered the later change that registers the
-flush and checks it in the next cycle (F1 to F8). Each finding below is fixed
+flush and checks it in the next cycle (F1 to F8), and a fourth the change
+that delays the internal core reset by two core edges (D1, D2). Each finding below is fixed
 in the plan, in the interface specification or in the RTL, or was shown not
 to hold on the RTL.
 
@@ -15,8 +16,8 @@ Bench runs are named by their plusargs (``+test=...``), and sign-off checks by
 their group in ``signoff``. The result column is filled in from the run that
 produced it. "Directed RTL test, handled" means that a directed test on the
 RTL showed the case handled. For the F rows each such test was also seen to
-fail once on a copy of the RTL with the fault put in. The bench run in the
-covered-by column has not run yet for those rows.
+fail once on a copy of the RTL with the fault put in, and the bench now holds
+directed cases for them.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ covered-by column has not run yet for those rows.
        reorder buffer, and they are always younger than the flush point.
        Groups that reached the rename stage write their history rows.
      - ``+test=restore``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - R2
      - With 64 groups in flight, or three free flag tags, ``dec_ready`` is low
        and a walk to the youngest group with keep = 1 frees nothing. Commits
@@ -51,7 +52,7 @@ covered-by column has not run yet for those rows.
        during recovery or right behind another. A commit in the flush cycle is
        taken.
      - ``+test=walk``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - R3
      - A restore to (10, 3) with keep = 1 returns slots 4 to 7 of group 10
        through the head. A later, older walk still finds eight writers in row
@@ -62,7 +63,7 @@ covered-by column has not run yet for those rows.
        mask, and each group that reached the rename stage writes its row,
        squashed or not, except as in F1. Its checkpoint write is dropped.
      - ``+test=walk``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - R4
      - One history column draws 17.1 mA a rail. Fed through stock M5 straps
        from both ends of its 112 um, it drops about 228 mV against a limit of
@@ -83,7 +84,7 @@ covered-by column has not run yet for those rows.
        flush or commit is dropped whole and sets a sticky error bit readable
        over AXI.
      - ``+test=errors``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - R6
      - With 14 free flag tags and 8 owed, a group with no flag writer waited
        behind a fixed reservation of eight until older writers committed,
@@ -93,7 +94,7 @@ covered-by column has not run yet for those rows.
        cycle before, and eight only when no refused group was there. Latency
        counts from the first cycle with ``dec_valid`` high.
      - ``+test=lists``, ``FIGURE latency_cycles``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088), largest latency 5
    * - R7
      - With 64 flag registers, eight flag writers a group and a commit
        distance of 10 need about 120 tags against 55 usable, which sustains
@@ -102,7 +103,7 @@ covered-by column has not run yet for those rows.
      - 128 flag registers with 7-bit tags. The plan derives the sustained
        commit distance of both lists.
      - ``+test=flag_heavy``
-     - not run yet
+     - passes, ``flag_group_rate_pct`` = 100 (``signoff`` bench, commit e48a088)
    * - R8
      - A netlist at -60 ps against 1.2987 ns passes a 5% gate and is at
        -109 ps against 1.25 ns, more than the ECO rounds can recover.
@@ -110,7 +111,7 @@ covered-by column has not run yet for those rows.
      - The RTL is frozen only when placed slack at SS against 1.25 ns is
        -62.5 ps or better, with the 1.2987 ns figure beside it.
      - placed timing run in runs/
-     - not run yet
+     - place-1 missed it (-112.8 ps at 1.25 ns on the AXI readies, core paths +23.0 ps); the AXI ready fix is in place-2
    * - R9
      - Ideal feed points on a 40 um grid on M9 hide the drop that the core's
        grid adds between its bumps and this block, and the levels' drops add.
@@ -127,7 +128,7 @@ covered-by column has not run yet for those rows.
      - low
      - Each clock-gate enable includes its domain's synchronous reset.
      - ``+test=reset_core``, ``+test=reset_both``, ``signoff`` gatesim
-     - not run yet
+     - bench runs pass (commit e48a088); gatesim not run yet
    * - R11
      - Slicing a flag tag bus as ``[8s+7:8s]`` puts slots 6 and 7 off the bus,
        and ``[5s+4:5s]`` contradicts source 3s+j.
@@ -135,13 +136,13 @@ covered-by column has not run yet for those rows.
      - A single rule, by which field i of a bus of W-bit fields is
        ``[W*i+W-1 : W*i]``.
      - ``+test=random``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - R12
      - A setup uncertainty of 38.9 ps is 0.06 ps under 3% of 1298.7 ps.
      - low
      - 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi``, in the locked limits.
      - ``signoff`` sdc
-     - not run yet
+     - passes (``signoff`` sdc, early run in CI at commit 12e2009)
    * - S1
      - After idle cycles on the link the demand term was zero. An
        eight-writer group arriving next could then be accepted with three
@@ -150,7 +151,7 @@ covered-by column has not run yet for those rows.
      - Eight writers are assumed unless a valid group was refused in the cycle
        before.
      - ``+test=lists``
-     - directed RTL test, handled
+     - directed RTL test, handled; bench run passes (commit e48a088)
    * - S2
      - An older walk arriving during a restore walked from the old youngest
        group and left mappings of squashed groups in the map.
@@ -158,7 +159,7 @@ covered-by column has not run yet for those rows.
      - The restore finishes its load, and a walk then runs from the restored
        group back to the new point, with commits held.
      - ``+test=walk``
-     - directed RTL test, handled
+     - directed RTL test, handled; bench run passes (commit e48a088)
    * - S3
      - A group waiting on the link when a flush arrives had no defined
        outcome. Its demand could be stale once recovery ended.
@@ -167,7 +168,7 @@ covered-by column has not run yet for those rows.
        in the next cycle, and eight writers are assumed until a group has been
        held on the link in a cycle with no flush or recovery.
      - ``+test=lists``
-     - directed RTL test, handled
+     - directed RTL test, handled; bench run passes (commit e48a088)
    * - S4
      - During a recovery to (G, k) with keep = 1, a flush of (G, k) with
        keep = 0 compared equal by group and slot and was dropped. Slots 0 to k
@@ -176,7 +177,7 @@ covered-by column has not run yet for those rows.
      - Flushes are compared by their first undone position, which includes
        keep.
      - ``+test=walk``
-     - directed RTL test, handled
+     - directed RTL test, handled; bench run passes (commit e48a088)
    * - S5
      - ``rob_commit_ready`` stayed high during a core reset, so a commit sent
        then was taken by logic that discarded it.
@@ -184,7 +185,7 @@ covered-by column has not run yet for those rows.
      - ``rob_commit_ready`` and ``dec_ready`` are masked by the internal core
        reset after their flops and are low from its first cycle.
      - ``+test=reset_core``
-     - directed RTL test, handled
+     - directed RTL test, handled; bench run passes (commit e48a088)
    * - F1
      - A restore (G, k) with k at most 6 at full rate. In the cycle after
        the check, the clear of the undone write bits of row G and the row
@@ -196,7 +197,7 @@ covered-by column has not run yet for those rows.
        files, and the row write is dropped. That group is squashed and its ID
        lies past the new tail, and its row is not read.
      - ``+test=restore``, ``+test=walk``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
    * - F2
      - A commit of G in the check cycle of its own restore or the next reads
        row G before the clear lands. It would free the old tag of an undone
@@ -205,7 +206,7 @@ covered-by column has not run yet for those rows.
      - None needed. A read-correction register masks slots k+1 to 7 of such a
        read, and from the cycle after that the row is already cleared.
      - ``+test=restore``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
    * - F3
      - The target group of a restore commits during the restore, and the
        reorder buffer then flushes a younger group. Counted from the new
@@ -217,7 +218,7 @@ covered-by column has not run yet for those rows.
        the flush sets bit 8 and is dropped. The target of a walk cannot
        commit, because ``rob_commit_ready`` is low throughout the walk.
      - ``+test=restore``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
    * - F4
      - A walk is extended by an older flush after it has read the row of its
        old target group. Nothing reads that row again, so the newly undone
@@ -227,7 +228,7 @@ covered-by column has not run yet for those rows.
        and an extension classified after the old target row was read reads
        that row again for the newly undone slots only.
      - ``+test=walk``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
    * - F5
      - An invalid restore arrives while the group in cycle 3 writes a
        snapshot. A snapshot read in the check cycle would take the single
@@ -237,7 +238,7 @@ covered-by column has not run yet for those rows.
      - None needed. The snapshot read in the check cycle is enabled only for
        a valid restore.
      - ``+test=errors``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
    * - F6
      - At 160 registers one eight-writer group a cycle holds only up to a
        commit distance of 8, not 12, and ``PRED_FREE`` reads 143 after reset,
@@ -247,7 +248,7 @@ covered-by column has not run yet for those rows.
        list and 6 for the flag list, 143 free tags and ``CONFIG`` 160. The
        sustained runs must keep their commit distance within these.
      - ``+test=workload``, ``+test=flag_heavy``, ``+test=axi``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - F7
      - A younger flush in F+1 to F+5 of a restore could be ignored or handled
        as a new flush. With ``dec_ready`` back in F+5, a group accepted then
@@ -257,7 +258,7 @@ covered-by column has not run yet for those rows.
        arrives in F+1 or F+2 is compared with the target, one from F+3 on is
        a new flush, and no group is accepted before F+5.
      - ``+test=restore``
-     - not run yet
+     - passes (``signoff`` bench, commit e48a088)
    * - F8
      - During recovery, a flush that names a group squashed by that recovery
        set bit 8 or not, depending on a tail-move cycle that was not stated.
@@ -267,4 +268,24 @@ covered-by column has not run yet for those rows.
        cycle and always sets bit 8 for such a flush, at the end of the cycle
        after it arrives. The interface specification now states this rule.
      - ``+test=walk``, ``+test=errors``
-     - directed RTL test, handled
+     - directed RTL test, handled; the bench's directed cases pass (commit e48a088)
+   * - D1
+     - In shift mode ``test_mode`` is 1, so the reset pins reach the ready
+       outputs through the reset bypass. The reset pins' maximum delay of
+       1298.7 ps then meets the 3,000 ps shift output budget and misses by
+       about 1.9 ns, on a path that only a tester drives.
+     - medium
+     - The maximum delay on the reset pins belongs to the functional mode,
+       where it reaches only the synchronizers. In shift mode the reset pins
+       get the 30% input budget of the other shift inputs.
+     - ``signoff`` slack and sdc in shift mode
+     - not run yet
+   * - D2
+     - The flow's constraints leave ``test_mode`` free, so the flow times and
+       repairs the reset bypass into ``axi_awready`` (-10.0 ps at 1.2987 ns
+       after placement), a path that cannot occur in functional mode.
+     - low
+     - The flow's constraints hold ``test_mode`` at 0. ``scan_en`` stays
+       free, so the scan enable tree is still timed and repaired.
+     - next placement run in runs/
+     - not run yet
