@@ -49,3 +49,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - die 169.884 x 130.680 um, 47.2%
      - `place-1 <place-1.rst>`_
+   * - place-2
+     - 5c20bb8
+     - detailed placement
+     - +60.1 (+37.5 at 1.25 ns)
+     - 0
+     - n/a (ideal clocks)
+     - n/a
+     - n/a
+     - die 169.884 x 130.680 um, 47%
+     - `place-2 <place-2.rst>`_
