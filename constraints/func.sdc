@@ -1,6 +1,5 @@
 # MODE
-# Scan shift and the reset bypass are off.
+# Scan shift is off; the reset bypass is held off in the shared constraints.
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 
 source constraints/narva_prn.sdc

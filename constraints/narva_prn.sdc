@@ -1,5 +1,9 @@
 # CLOCKS
+# CORE_PERIOD_PS lets one database be timed at the ECO revision's period too.
 set clk_period 1298.7
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set clk_period $::env(CORE_PERIOD_PS)
+}
 create_clock -name clk_core -period $clk_period [get_ports clk_core]
 
 # clk_axi is divided by two from the same source outside the block, so both
@@ -12,6 +16,18 @@ set_clock_uncertainty -setup 78.0 [get_clocks clk_axi]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
 source constraints/environment.sdc
+
+# MODE
+# The reset bypass is a test-only path, so the flow holds it off and does not
+# repair it. scan_en stays free, so the scan enable tree and the chains are
+# timed and repaired.
+set_case_analysis 0 [get_ports test_mode]
+
+# RESETS
+# rst_core_n and rst_axi_n are asynchronous. With test_mode at 0 they enter
+# only the two-flop reset synchronizers.
+set_max_delay -ignore_clock_latency 1298.7 -from [get_ports {rst_core_n rst_axi_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_axi_n}]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

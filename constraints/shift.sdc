@@ -20,7 +20,9 @@ set axi_edge [at_mean_arrival clk_axi]
 set budget [expr {0.30 * $shift_period}]
 
 # core domain, with scan chains 0 to 6
-set core_in [get_ports -filter "direction == input" {dec_* rob_* wb_*}]
+# The tester drives the reset pins like the other inputs, and with
+# test_mode at 1 they reach the reset nets directly.
+set core_in [get_ports -filter "direction == input" {dec_* rob_* wb_* rst_core_n}]
 set core_in [concat $core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set core_out [get_ports -filter "direction == output" {dec_* disp_* rob_*}]
 set core_out [concat $core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]]
@@ -30,7 +32,7 @@ set_output_delay {*}$core_edge -min 0 $core_out
 set_output_delay {*}$core_edge -max $budget $core_out
 
 # AXI domain, with scan chain 7
-set axi_in [concat [get_ports -filter "direction == input" axi_*] [get_ports {scan_in[7]}]]
+set axi_in [concat [get_ports -filter "direction == input" axi_*] [get_ports {scan_in[7] rst_axi_n}]]
 set axi_out [concat [get_ports -filter "direction == output" axi_*] [get_ports {scan_out[7]}]]
 set_input_delay {*}$axi_edge -min 0 $axi_in
 set_input_delay {*}$axi_edge -max $budget $axi_in
