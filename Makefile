@@ -14,8 +14,11 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC = constraints/narva_prn.sdc constraints/environment.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl
+CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_done.tcl $(FLOW_SDC)
+ROUTE_INPUTS = flow/config.mk
+FINAL_INPUTS = flow/config.mk flow/final_prepare.tcl flow/final_report.tcl
 
-.PHONY: synth floorplan place ci ci-flow check-floorplan clean
+.PHONY: synth floorplan place cts grt route final picture ci ci-flow check-floorplan freeze-gate clean
 
 # STAGES
 # Each stage restarts when its own inputs change. ORFS's do- targets then run
@@ -40,6 +43,34 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) clean_cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+# Global routing, its repair and antenna repair are judged before the
+# detailed router starts.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS) clean_route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_2_route.odb $(FINAL_INPUTS)
+	$(ORFS) clean_finish
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# LAYOUT PICTURE
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png PICTURE_WIDTH=800 \
+		openroad -no_splash -gui -exit scripts/layout_picture.tcl
+
 # CHECKS
 # Metrics reports cost time at every stage and CI reads none of them.
 ci-flow: export SKIP_REPORT_METRICS = 1
@@ -57,9 +88,20 @@ ci: ci-flow
 	signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_CORES)
 	signoff run signoff/narva_prn.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early -j $(NUM_CORES)
 
+# Placed timing at the base period and at the ECO revision's, against the
+# freeze gate of -62.5 ps at 1.25 ns.
+freeze-gate:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=freeze_gate ODB_FILE=$(RESULTS)/3_place.odb run RUN_SCRIPT=scripts/freeze_gate.tcl
+
 ODB ?= $(RESULTS)/3_place.odb
 check-floorplan:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ODB) run RUN_SCRIPT=scripts/check_floorplan.tcl
+
+# Placed or routed database under test
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+.PHONY: scan-sim
+scan-sim:
+	SCAN_ODB=$(SCAN_ODB) scripts/sim_scan_shift.sh
 
 clean:
 	rm -rf $(WORK_HOME)

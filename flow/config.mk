@@ -44,9 +44,29 @@ export PLACE_DENSITY           = 0.60
 export PRE_GLOBAL_PLACE_TCL    = flow/place.tcl
 export POST_GLOBAL_PLACE_TCL   = flow/global_place_done.tcl
 
+# CLOCK TREE
+# Targets: clock-pin slew of at most 60 ps at TT (about 90 ps at SS), and the
+# registers on port paths within 30 ps of their clock's mean arrival at every
+# corner. BUFx12 at every level keeps the slew low on the long trunks of a
+# 165 um core.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = flow/cts_prepare.tcl
+export POST_CTS_TCL           = flow/cts_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = constraints/narva_prn.sdc
+
+# TIMING REPAIR
+# Hold is repaired to 10 ps at both corners, so that the fast corner keeps a
+# margin after extraction.
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = flow/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = flow/final_report.tcl
 
 # RUN
 export NUM_CORES ?= 8

@@ -7,6 +7,21 @@ synth = "build/narva_prn/results/asap7/narva_prn/base/1_2_yosys.v"
 odb = "build/narva_prn/results/asap7/narva_prn/base/6_final.odb"
 gds = "build/narva_prn/results/asap7/narva_prn/base/6_final.gds"
 
+# POWER FEED
+# One bump site per rail on the core's 50 um lattice, VDD at (25 + 50i, 25 + 50j) um and VSS at (50i, 50j) um from
+# the core origin at (2.16, 2.16). Each point is moved along x to the centre of the nearest M9 strap of its net.
+[power]
+sources.VDD = [
+  ["M9", 28.36, 27.16], ["M9", 76.96, 27.16], ["M9", 125.56, 27.16],
+  ["M9", 28.36, 77.16], ["M9", 76.96, 77.16], ["M9", 125.56, 77.16],
+  ["M9", 28.36, 127.16], ["M9", 76.96, 127.16], ["M9", 125.56, 127.16],
+]
+sources.VSS = [
+  ["M9", 4.16, 2.16], ["M9", 52.76, 2.16], ["M9", 101.36, 2.16], ["M9", 149.96, 2.16],
+  ["M9", 4.16, 52.16], ["M9", 52.76, 52.16], ["M9", 101.36, 52.16], ["M9", 149.96, 52.16],
+  ["M9", 4.16, 102.16], ["M9", 52.76, 102.16], ["M9", 101.36, 102.16], ["M9", 149.96, 102.16],
+]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x28"
