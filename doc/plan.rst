@@ -702,15 +702,17 @@ is measured.
 Sign-off feeds each rail only at the bump sites of the core's grid, modelled as
 one point per rail on a 50 um pitch, with VDD and VSS staggered. We place the
 VDD points at (25 + 50i, 25 + 50j) um and the VSS points at (50i, 50j) um from
-the core origin, which gives 6 VDD and 12 VSS points. The 3% limit is this
+the core origin, which gives 9 VDD and 12 VSS points on the outline of the
+first synthesis. Each point sits on the nearest M9 strap of its net. The 3% limit is this
 block's own drop from those points, 21 mV at 0.7 V.
 
 We estimated the drop with a resistor model of the M8 and M9 mesh at 0.4 Ω a
 square, as sign-off takes both layers, with the loads above lumped at the strap
 crossings, and added the lower layers by hand. The model was set up for a
 core of 153.4 by 118.0 um, the size estimate made before the first synthesis,
-and we have not run it again for the outline above. That outline has the same
-6 VDD and 12 VSS points.
+and we have not run it again for the outline above. The estimate had 6 VDD and
+12 VSS points, and that outline has 9 VDD points, since its top row of VDD
+sites at 125 um falls inside the core.
 
 .. list-table::
    :header-rows: 1

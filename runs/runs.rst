@@ -59,3 +59,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - die 169.884 x 130.680 um, 47%
      - `place-2 <place-2.rst>`_
+   * - route-1
+     - 5c20bb8
+     - detailed route, stopped
+     - +0.1 at global route
+     - 0
+     - -5.4 (fast corner, global route)
+     - 0
+     - 6 (M4 spacing)
+     - 10,418 um2 cells, 50%
+     - `route-1 <route-1.rst>`_
