@@ -69,3 +69,13 @@ typical-only views are estimates. The records below the table give the cause and
      - 6 (M4 spacing)
      - 10,418 um2 cells, 50%
      - `route-1 <route-1.rst>`_
+   * - route-2
+     - 5a8492a
+     - global route (detailed route not finished)
+     - +0.28 at global route
+     - 0
+     - no violation (global route)
+     - 0
+     - not known
+     - n/a
+     - `route-2 <route-2.rst>`_

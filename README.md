@@ -32,7 +32,7 @@ commit `e48a088`, and the layout runs at the commits named in [runs/runs.rst](ru
 | Outline | about 1.3 to 1 at 46% | 169.884 x 130.680 um die, 1.300 to 1, 47.2% at global placement | place-1, place-2 |
 | Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | in place, checked by the floorplan check | place-1 |
 | SLVT share | at most 28% (15% planned at the base) | 0% | place-1 |
-| Routing layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow; detailed route not clean yet | route-1 |
+| Routing layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow; detailed route not clean yet | route-1, route-2 |
 | Static IR drop | at most 3% per rail | not run | |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
@@ -49,9 +49,9 @@ Closed:
   placement, with its own floorplan and scan check.
 
 Open:
-- routing to a clean GDS: route-1 built the clock tree and a global route with no overflow, and detailed routing
-  stopped at 6 M4 spacing errors that the SRAM stacking caused; the fix (SRAMs 0.48 um apart) and a fix for late
-  SRAM clock pins are committed but have not been through a run;
+- routing to a clean GDS: route-1 stopped in detailed routing at 6 M4 spacing errors that the SRAM stacking caused;
+  route-2, with the SRAMs set apart and their clock pins buffered from the register tree, reached global route with
+  no overflow, no setup or hold violation, and its detailed routing has not finished;
 - the first full `signoff` run with its pending list, and the crossing entries of the sign-off configuration;
 - static IR drop and the clock-pin slew check (the scan shift simulation passes on the placed database);
 - RTL freeze: the trial netlist passes the freeze gate (place-2), and the freeze is declared after the first
