@@ -1,5 +1,10 @@
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= build/narva_prn
+
+# Runs repeat exactly only at a fixed thread count, so it is pinned here and
+# handed to ORFS and signoff alike.
+NUM_CORES ?= 8
+export NUM_CORES
 RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from the
