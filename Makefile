@@ -5,6 +5,7 @@ WORK_HOME ?= build/narva_prn
 # handed to ORFS and signoff alike.
 NUM_CORES ?= 8
 export NUM_CORES
+PYTHON_EXE ?= /opt/eda/bin/python3
 RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base
 
 # The platform sets DONT_USE_CELLS itself, so the list must come from the
@@ -88,7 +89,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/shift.sdc
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
 
-ci: ci-flow
+ci: ci-flow check-final-selftest
 	scripts/sim_four_state.sh
 	signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_CORES)
 	signoff run signoff/narva_prn.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early -j $(NUM_CORES)
@@ -107,6 +108,35 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: scan-sim
 scan-sim:
 	SCAN_ODB=$(SCAN_ODB) scripts/sim_scan_shift.sh
+
+# FINAL LAYOUT
+# The keep-out and the SLVT share, read from the GDS. The selftest target
+# shows that the check fails on a small layout that breaks each rule.
+CORE_AREA = $(shell sed -n 's/^export CORE_AREA *?= *//p' flow/config.mk)
+FINAL_GDS ?= $(RESULTS)/6_final.gds
+.PHONY: check-final check-final-selftest
+check-final:
+	$(PYTHON_EXE) scripts/check_final.py $(FINAL_GDS) --top narva_prn --core $(CORE_AREA)
+
+check-final-selftest:
+	mkdir -p build/selftest
+	$(PYTHON_EXE) tests/cases/bad_final_layout.py build/selftest/bad_final.gds
+	! $(PYTHON_EXE) scripts/check_final.py build/selftest/bad_final.gds --top narva_prn --core $(CORE_AREA)
+
+# SIGN-OFF
+# Rebuilds the layout from the checkout, then runs every own script and the
+# full sign-off, and fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@failed=""; \
+	scripts/sim_four_state.sh || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
+	signoff run signoff/narva_prn.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 clean:
 	rm -rf $(WORK_HOME)
