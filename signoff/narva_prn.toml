@@ -2,6 +2,11 @@ include = "signoff/narva_prn.limits.toml"
 design = "design.json"
 patience = 4
 
+# CLOCK DOMAINS
+# clk_axi is the core clock divided by two outside the block, so the two clocks keep a fixed phase and every path
+# between them is timed (specification, Clocking).
+related_clocks = [["clk_core", "clk_axi"]]
+
 [files]
 synth = "build/narva_prn/results/asap7/narva_prn/base/1_2_yosys.v"
 odb = "build/narva_prn/results/asap7/narva_prn/base/6_final.odb"
@@ -55,3 +60,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after floorplan, and the chains are stitched by placement"
+
+# ASYNCHRONOUS RESETS
+# The two reset pins are the only asynchronous inputs. Each goes through a two-flop synchronizer in its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "each reset pin feeds only a two-flop synchronizer in its domain (specification, Clocking and resets)"
+
+# In shift mode test_mode is 1, and each reset pin drives its domain's reset net directly, past the synchronizer, so
+# that the tester controls resets; the pins are timed as ordinary inputs with 30% of the period in that mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers; the tester drives the pins as timed inputs"
