@@ -1027,7 +1027,7 @@ the group named in F2.
 Throughput and latency
 ======================
 
-The testbench measures two figures.
+The testbench measures these figures.
 
 ``group_rate_pct``
    Groups accepted per 100 cycles over the steady window of the sustained
@@ -1043,6 +1043,15 @@ The testbench measures two figures.
    group's demand, all counted as in Flow control on decode with commits
    entering four cycles late. The limit is at most 5 cycles. A covered group
    is accepted in its first cycle or the next, so the design gives 4 or 5.
+
+``writeback_seen_cycles``
+   The smallest distance from a writeback on ``wb_*`` in cycle w to the
+   cycle d in which a group leaves with that tag shown ready, taken over the
+   last writeback of each tag since it was allocated. The rule in Ready bits
+   and writeback makes it 2.
+
+``writeback_unseen_cycles``
+   The largest such distance for a tag shown busy. It must be 1.
 
 One group per cycle is sustained while, for each list, the demands of the
 last D+8 accepted groups plus eight do not exceed the free tags after reset.

@@ -27,6 +27,17 @@ sources.VSS = [
   ["M9", 4.16, 102.16], ["M9", 52.76, 102.16], ["M9", 101.36, 102.16], ["M9", 149.96, 102.16],
 ]
 
+# WRITEBACK VISIBILITY
+# A writeback in cycle w is seen by groups leaving in w+2 or later and by none before (specification, Ready bits
+# and writeback). The bench measures it at the pins in every run.
+[[goal]]
+figure = "bench_min_writeback_seen_cycles"
+min = 2
+
+[[goal]]
+figure = "bench_max_writeback_unseen_cycles"
+max = 1
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x28"

@@ -229,6 +229,46 @@ module narva_prn_tb;
     .recovery_pending     (recovery_pending)
   );
 
+  // WRITEBACK VISIBILITY
+  int writeback_seen_count;
+  int writeback_seen_min;
+  int writeback_unseen_count;
+  int writeback_unseen_max;
+  int writeback_errors;
+
+  prn_writeback_monitor writeback_monitor (
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .dec_valid           (dec_valid),
+    .dec_ready           (dec_ready),
+    .dec_op_valid        (dec_op_valid),
+    .dec_dst_write       (dec_dst_write),
+    .dec_dst_index       (dec_dst_index),
+    .dec_dst_merge       (dec_dst_merge),
+    .dec_src_valid       (dec_src_valid),
+    .dec_src_index       (dec_src_index),
+    .dec_flag_read       (dec_flag_read),
+    .dec_flag_write      (dec_flag_write),
+    .disp_valid          (disp_valid),
+    .disp_src_tag        (disp_src_tag),
+    .disp_src_ready      (disp_src_ready),
+    .disp_old_tag        (disp_old_tag),
+    .disp_merge_ready    (disp_merge_ready),
+    .disp_new_tag        (disp_new_tag),
+    .disp_flag_src_tag   (disp_flag_src_tag),
+    .disp_flag_src_ready (disp_flag_src_ready),
+    .disp_flag_new_tag   (disp_flag_new_tag),
+    .wb_pred_valid       (wb_pred_valid),
+    .wb_pred_tag         (wb_pred_tag),
+    .wb_flag_valid       (wb_flag_valid),
+    .wb_flag_tag         (wb_flag_tag),
+    .seen_count          (writeback_seen_count),
+    .seen_min            (writeback_seen_min),
+    .unseen_count        (writeback_unseen_count),
+    .unseen_max          (writeback_unseen_max),
+    .error_count         (writeback_errors)
+  );
+
   // BENCH CHECKS
   int    bench_errors = 0;
   int    cycle = 0;
@@ -1132,6 +1172,13 @@ module narva_prn_tb;
     measured_rate = rate;
   endtask
 
+  // Both sides of the writeback boundary must occur, so that a shift of one cycle either way shows.
+  task automatic expect_writeback_edge();
+    if (writeback_seen_min != 2 || writeback_unseen_max != 1)
+      bench_fail($sformatf("no ready bit 2 cycles or no busy bit 1 cycle after a writeback (%0d, %0d)",
+                           writeback_seen_min, writeback_unseen_max));
+  endtask
+
   task automatic test_workload();
     defaults();
     commit_distance = WORKLOAD_DISTANCE;
@@ -1141,6 +1188,7 @@ module narva_prn_tb;
     drain();
     quiesce();
     read_registers();
+    expect_writeback_edge();
   endtask
 
   task automatic test_flag_heavy();
@@ -1177,6 +1225,7 @@ module narva_prn_tb;
     drain();
     quiesce();
     read_registers();
+    expect_writeback_edge();
   endtask
 
   // target committed during its restore
@@ -2192,10 +2241,15 @@ module narva_prn_tb;
              accepted_count, dispatched_count, committed_count, flush_count, reads_checked);
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE latency_cycles %0d", latency_max);
-    if (model_errors + bench_errors == 0)
+    if (writeback_seen_count > 0)
+      $display("FIGURE writeback_seen_cycles %0d", writeback_seen_min);
+    if (writeback_unseen_count > 0)
+      $display("FIGURE writeback_unseen_cycles %0d", writeback_unseen_max);
+    if (model_errors + bench_errors + writeback_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d model mismatches, %0d bench errors", model_errors, bench_errors);
+      $display("BENCH FAIL: %0d model mismatches, %0d bench errors, %0d writeback visibility errors", model_errors,
+               bench_errors, writeback_errors);
     $finish;
   endtask
 
