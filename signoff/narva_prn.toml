@@ -38,6 +38,30 @@ min = 2
 figure = "bench_max_writeback_unseen_cycles"
 max = 1
 
+# TIED AND UNREAD AXI BITS
+# The responses are OKAY and SLVERR only, and no register field uses these data bits, so they read as 0
+# (specification, Registers).
+[[allow]]
+what = "constant_output"
+names = [
+  "axi_bresp[0]", "axi_rresp[0]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[22]", "axi_rdata[24]",
+  "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]",
+  "axi_rdata[31]"
+]
+reason = "response bit 0 is 0 for OKAY and SLVERR; data bits 14, 15, 22 and 24 to 31 belong to no register field"
+
+# Addresses are word aligned, and only STATUS[13:8] in byte lane 1 can be written.
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[0]", "axi_wdata[1]", "axi_wdata[2]",
+  "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[14]", "axi_wdata[15]",
+  "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+  "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
+  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[0]", "axi_wstrb[2]", "axi_wstrb[3]"
+]
+reason = "address bits 1:0 select a byte in a word; a write clears STATUS[13:8] only, under wstrb[1]"
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x28"
