@@ -45,23 +45,30 @@ keepout_region = kdb.Region(keepout.to_itype(dbu))
 print(f"keep-out {keepout.left:.3f} {keepout.bottom:.3f} {keepout.right:.3f} {keepout.top:.3f} um")
 
 # CELLS
-# Abutting the box edge is allowed; any overlap of area is not.
+# A cell's extent is its boundary layer (100/0), since implant and well shapes
+# reach past the row. Abutting the box edge is allowed; any overlap of area is
+# not. Vias and macros are left out.
+CELL_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R", "_ASAP7_75t_SRAM")
+boundary_layer = layout.find_layer(100, 0)
 total = 0
 slvt = 0
 inside = []
 for instance in top.each_inst():
     name = instance.cell.name
-    box = instance.dbbox()
+    if not name.endswith(CELL_SUFFIXES):
+        continue
+    if boundary_layer is not None and not instance.cell.dbbox_per_layer(boundary_layer).empty():
+        box = instance.cell.dbbox_per_layer(boundary_layer).transformed(instance.dcplx_trans)
+    else:
+        box = instance.dbbox()
     if box.overlaps(keepout):
         inside.append(name)
-    if not name.endswith(("_ASAP7_75t_L", "_ASAP7_75t_SL", "_ASAP7_75t_R", "_ASAP7_75t_SRAM")):
-        continue
     if name.startswith(PHYSICAL_ONLY):
         continue
     total += 1
     if name.endswith(SLVT_SUFFIX):
         slvt += 1
-check("keepout_cells", not inside, f"{len(inside)} cell instances overlap it {sorted(set(inside))[:5]}")
+check("keepout_cells", not inside, f"{len(inside)} standard cells overlap it {sorted(set(inside))[:5]}")
 
 # LOW METAL
 for number, layer_name in LOW_LAYERS.items():

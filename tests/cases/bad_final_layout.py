@@ -9,12 +9,14 @@ layout.dbu = 0.00025
 top = layout.create_cell("narva_prn")
 m1 = layout.layer(19, 0)
 m2 = layout.layer(20, 0)
+boundary = layout.layer(100, 0)
 
 # Four LVT inverters and two SLVT ones, a third of the logic cells in SLVT
 cells = {}
 for name in ("INVx1_ASAP7_75t_L", "INVx1_ASAP7_75t_SL", "TAPCELL_ASAP7_75t_L"):
     cell = layout.create_cell(name)
     cell.shapes(m1).insert(kdb.DBox(0, 0, 0.216, 0.27))
+    cell.shapes(boundary).insert(kdb.DBox(0, 0, 0.216, 0.27))
     cells[name] = cell
 placements = [("INVx1_ASAP7_75t_L", 10, 10), ("INVx1_ASAP7_75t_L", 20, 10), ("INVx1_ASAP7_75t_L", 30, 10),
               ("INVx1_ASAP7_75t_L", 40, 10), ("INVx1_ASAP7_75t_SL", 50, 10), ("TAPCELL_ASAP7_75t_L", 60, 10),
