@@ -642,44 +642,48 @@ Power grid
 The grid has M1 and M2 followpins, M5 and M6 straps over the logic, M7 straps
 that land on M8, and an M8 and M9 mesh that carries the block's supply pins on
 M9. Each SRAM gets M5 and M6 straps over its whole area, tied to its M4 supply
-pins and to the mesh above. An M5 strap alone over a 112 um column drops about
-a third of the supply, so the M6 straps are what carry the column current.
+pins, and M7 straps up to the mesh. An M5 strap alone over a 112 um column
+drops about a third of the supply, so the M6 straps are what carry the column
+current.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 44
+   :widths: 12 16 30 42
 
    * - Layer
      - Width (um)
-     - Pitch a rail (um)
+     - Pitch of a VDD and VSS pair (um)
      - Use
    * - M1, M2
-     - followpins
-     - 0.54
+     - 0.018
+     - 0.27 (followpins)
      - cell rails
    * - M5
      - 0.12
-     - 2.16, and 2.0 over the SRAMs
+     - 5.4, and 1.08 over the SRAMs
      - rails to M6, SRAM M4 pins
    * - M6
-     - 0.288, and 0.544 over the SRAMs
-     - 4.32, and 2.0 over the SRAMs
+     - 0.288
+     - 5.4, and 1.08 over the SRAMs
      - feeds M5 and the SRAM columns
    * - M7
      - 0.544
-     - 10, and two a rail over each SRAM column
+     - 21.6, and 4.32 over the SRAMs
      - M6 to M8
    * - M8
-     - 2.0, its largest width
-     - 6
+     - 1.6
+     - 5.4
      - mesh
    * - M9
-     - 4.0
-     - 10
+     - 1.6
+     - 5.4
      - mesh, block supply pins
 
-The M6 straps over a 64x64 leave about 160 of the 437 M6 tracks across its
-height free, that is about 650 over a column, for the 74 east pins.
+The M7 straps over the logic lie only under every fourth M9 pair, to leave M7
+to signals. The M6 straps over a 64x64 leave about 130 of the 437 M6 tracks
+across its height free for its east pins. The vias from M6 to M7 and from M8
+to M9 are set at a cut pitch of 0.078 um and 0.114 um, because the default
+arrays break the cut spacing rules.
 
 Power and IR drop
 -----------------
@@ -702,9 +706,11 @@ is measured.
 Sign-off feeds each rail only at the bump sites of the core's grid, modelled as
 one point per rail on a 50 um pitch, with VDD and VSS staggered. We place the
 VDD points at (25 + 50i, 25 + 50j) um and the VSS points at (50i, 50j) um from
-the core origin, which gives 9 VDD and 12 VSS points on the outline of the
-first synthesis. Each point sits on the nearest M9 strap of its net. The 3% limit is this
-block's own drop from those points, 21 mV at 0.7 V.
+the core origin, which gives 9 VDD and 12 VSS bumps on the outline of the
+first synthesis. A bump is a 16 um pad, so sign-off feeds each one at three
+points along every M9 strap of its net beneath it (scripts/power_sources.py
+writes the list). The 3% limit is this block's own drop from those points,
+21 mV at 0.7 V.
 
 We estimated the drop with a resistor model of the M8 and M9 mesh at 0.4 Ω a
 square, as sign-off takes both layers, with the loads above lumped at the strap
@@ -750,6 +756,16 @@ is this heavy. Under the history columns most of the hand figure is in the via
 stacks from M8 down to the M4 pins, about 0.6 Ω a rail for each macro's
 4.3 mA.
 
+The first routed layout (run first-pass) missed this. With one 1.6 um point a
+bump, VDD dropped 5.5% and VSS 3.2%, with 8 to 10 mV already under the bumps.
+With the pads as above, VDD drops 3.69% (25.8 mV) at the east history column
+and VSS 1.61%. Sign-off counts each SRAM at its Liberty power plus the
+figure above (3.7 mW for a 64x28 and 7.3 mW for a 64x64 in the workload), so
+the history columns draw 2.4 times the current assumed here, and the workload
+gives 104 mW for the block against our 50 mW. The VDD drop is mostly lateral
+on M8, from the bump column at x = 125.6 um to the east edge. Wider VDD straps
+on M8 and M9, at the same pitch, are the next change to the grid.
+
 Scan and clock gating
 =====================
 
@@ -763,6 +779,40 @@ RTL clock gates sit behind ``prn_clock_gate`` (an ICG whose SE comes from
 ``scan_en``) on the free-list banks, the write-data registers of both memories,
 the AXI data registers and the pipeline stages that hold no valid group. We keep
 them to tens, one per bank or register group.
+
+Clock trees
+===========
+
+Each clock has one tree from its west-edge port. We build it with
+``BUFx12_ASAP7_75t_L`` at every level and size it for clock wires on M5
+(19 Ω/um) rather than the platform's 51 Ω/um, since the trunks of a 165 um
+core run on M5 and above.
+
+* Slew: at most 60 ps at every clock pin at the typical corner, the
+  sign-off limit for ASAP7, which is about 90 ps at SS.
+* Skew: the registers on port paths within 5% of the period of their
+  clock's mean arrival at every corner (64.9 ps on ``clk_core`` and
+  129.9 ps on ``clk_axi``), the sign-off limit for ASAP7. Inside the block
+  skew is left to timing repair.
+* SRAM clock pins: the tree builder clocks macros on a tree of their own, well
+  ahead of the flops. Their clock pins are therefore taken off before the
+  tree is built, and each SRAM is then hung on the register tree through its
+  own ``BUFx12`` beside its clock pin, fed from the net above the nearest leaf
+  buffer. A pin hung straight on a leaf net lagged its flops by about 140 ps
+  at the fast corner.
+* Crossing registers: ``clk_axi`` has about 60 flops, so its tree is much
+  shorter than the core's. ``BUFx4`` delay buffers at its root are added one
+  at a time until the mean latency of the AXI registers on paths between the
+  clocks is within half a buffer delay of the core registers on the same
+  paths. Otherwise every path between the domains would lose the difference.
+* After the tree, the SDC is read again so that the port delays count from
+  the mean clock arrival, and setup and hold are repaired at both corners
+  with a 10 ps hold margin.
+
+The first routed layout (run first-pass) met both targets. The worst clock
+pin slew was 39.8 ps at TT. The port registers of ``clk_core`` lay within
+58.4 ps of their mean arrival of 298.9 ps at SS, and those of ``clk_axi``
+within 1.6 ps of 148.5 ps.
 
 Timing plan
 ===========
