@@ -72,7 +72,7 @@ directed cases for them.
      - Each SRAM gets M5 and M6 straps over its whole area, tied to its M4
        pins and to the mesh, with enough M6 tracks left for the east pins.
      - ``signoff`` grid and ir
-     - not run yet
+     - grid passes; ir misses on VDD, 3.69% (25.8 mV) at the east history column, listed in signoff/pending (run first-pass)
    * - R5
      - A restore names group 20, which has no checkpoint. The valid bit comes
        from the SRAM a cycle after the squash must be decided. A flush outside
@@ -120,7 +120,7 @@ directed cases for them.
        with VDD and VSS staggered. The 3% limit is this block's own drop, and
        the integration notes state the model.
      - ``signoff`` ir
-     - not run yet
+     - misses on VDD, 3.69% with each bump as a 16 um pad, VSS 1.61% (run first-pass); listed in signoff/pending
    * - R10
      - The free-list banks are clock-gated by the push, which is off during
        reset. They keep stale tags while the map returns to tags 0 to 16, so
@@ -128,7 +128,7 @@ directed cases for them.
      - low
      - Each clock-gate enable includes its domain's synchronous reset.
      - ``+test=reset_core``, ``+test=reset_both``, ``signoff`` gatesim
-     - bench runs pass (commit e48a088); gatesim not run yet
+     - bench runs pass (commit e48a088); gatesim passes 22 of 22 on the synthesis and final netlists (run first-pass)
    * - R11
      - Slicing a flag tag bus as ``[8s+7:8s]`` puts slots 6 and 7 off the bus,
        and ``[5s+4:5s]`` contradicts source 3s+j.
@@ -288,4 +288,5 @@ directed cases for them.
      - The flow's constraints hold ``test_mode`` at 0. ``scan_en`` stays
        free, so the scan enable tree is still timed and repaired.
      - next placement run in runs/
-     - not run yet
+     - route-2 and first-pass were built with it; in first-pass sign-off's functional setup misses only at the
+       writeback decoder, and shift-mode setup passes

@@ -1,0 +1,30 @@
+[files]
+odb = "build/narva_prn/results/asap7/narva_prn/eco800/6_final.odb"
+gds = "build/narva_prn/results/asap7/narva_prn/eco800/6_final.gds"
+
+# MODES
+# The functional constraints take the core period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# 800 MHZ TARGET
+[[goal]]
+figure = "period_ns"
+max = 1.25
+
+# ECO LIMITS
+# Timing ECO rounds on the routed 770 MHz layout: sizing, Vt swaps and buffers. The RTL, macros, pins, power grid
+# and clock tree stay as they are, and at most 3% of the 63,606 standard cells move.
+[frozen]
+start = "build/narva_prn/results/asap7/narva_prn/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 1908
