@@ -162,9 +162,10 @@ Power and IR drop
 =================
 
 Sign-off feeds each rail only at the bump sites of the core's grid. They are
-modelled as one point per rail on a 50 um pitch, with VDD and VSS staggered, at
+modelled as one bump per rail on a 50 um pitch, with VDD and VSS staggered, at
 (25 + 50i, 25 + 50j) um for VDD and (50i, 50j) um for VSS from the block's
-core origin. The 3% limit is this block's own drop from those points. The drop
+core origin. Each bump is a 16 um pad that lands on every M9 strap of its net
+beneath it. The 3% limit is this block's own drop from those points. The drop
 of the core's grid from the bumps to these points comes on top, because the
 levels' drops add, and the core must budget it within its share.
 
@@ -174,7 +175,10 @@ real ones, because a poor phase can raise it by about half (Narva-PRN plan,
 section Power and IR drop).
 
 Each 64x28 SRAM counts at 1.5 mW and each 64x64 at 3 mW, 34.5 mW together.
-The history columns against the east edge draw two thirds of that.
+The history columns against the east edge draw two thirds of that. Sign-off
+adds these figures to the SRAM views' own Liberty power, so it counts the SRAMs
+at 84 mW in the sustained workload and the block at 104 mW (run first-pass).
+The core's grid should be sized for that until the SRAMs' real power is known.
 
 Scan
 ====

@@ -911,6 +911,33 @@ at 1.2987 ns is reported beside it. A gate at 5% of 1.2987 ns would have
 allowed -60 ps there, which is -109 ps at 1.25 ns, and the ECO rounds cannot
 recover that.
 
+The RTL is frozen at commit 5c20bb8, the last change to rtl/. Placed timing
+passed the gate there (run place-2: +37.5 ps at 1.25 ns, +60.1 ps at
+1.2987 ns), and the first full pass called for no RTL change (run
+first-pass). Its misses are fixed in the layout and the grid. The frozen
+design measures as follows (run first-pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 169.884 x 130.680 um (22,200 um2)
+   * - Core
+     - 165.564 x 126.360 um (20,921 um2)
+   * - Synthesized cells
+     - 62,975
+   * - Logic cells, buffers and ties aside
+     - 54,486, of which 5,818 registers
+   * - Standard cells placed
+     - 63,606 (7,784 um2), and 15 SRAMs (2,487 um2)
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test. The sign-off configuration holds the die and core to these
+sizes.
+
 Vt plan and ECO headroom
 ========================
 
