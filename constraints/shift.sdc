@@ -8,8 +8,13 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # MODE
 # Every scan flop takes SI, and test_mode drives the reset nets from the pins.
+# The tester holds both resets inactive while it shifts: SI bypasses the
+# synchronous resets of the scan flops, and the first synchronizer stages are
+# on no chain, so a reset edge in shift would only disturb state that is not
+# being shifted.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports {rst_core_n rst_axi_n}]
 
 source constraints/environment.sdc
 
@@ -20,8 +25,6 @@ set axi_edge [at_mean_arrival clk_axi]
 set budget [expr {0.30 * $shift_period}]
 
 # core domain, with scan chains 0 to 6
-# The tester drives the reset pins like the other inputs, and with
-# test_mode at 1 they reach the reset nets directly.
 set core_in [get_ports -filter "direction == input" {dec_* rob_* wb_* rst_core_n}]
 set core_in [concat $core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]]
 set core_out [get_ports -filter "direction == output" {dec_* disp_* rob_*}]

@@ -276,10 +276,14 @@ directed cases for them.
        about 1.9 ns, on a path that only a tester drives.
      - medium
      - The maximum delay on the reset pins belongs to the functional mode,
-       where it reaches only the synchronizers. In shift mode the reset pins
-       get the 30% input budget of the other shift inputs.
+       where it reaches only the synchronizers. In shift mode the tester
+       holds both resets inactive, so the shift constraints hold the pins at 1.
+       Giving them the 30% input budget instead (the first fix) left a hold
+       miss of 37.0 ps from each pin into its synchronizer's first stage, a
+       path that no shift cycle uses.
      - ``signoff`` slack and sdc in shift mode
-     - not run yet
+     - first fix: shift setup and sdc passed, shift hold missed by 37.0 ps
+       (run first-pass); with the pins held, see run closure-1
    * - D2
      - The flow's constraints leave ``test_mode`` free, so the flow times and
        repairs the reset bypass into ``axi_awready`` (-10.0 ps at 1.2987 ns

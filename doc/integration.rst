@@ -187,7 +187,9 @@ There are eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0
 to 6 are clocked by ``clk_core`` and chain 7 by ``clk_axi``, and no chain mixes
 domains. The chains invert, because the scan flop has only QN. ``scan_en`` and
 ``test_mode`` are static in functional operation and both high in shift. Both
-clocks run at 100 MHz from the tester in shift.
+clocks run at 100 MHz from the tester in shift, and both resets must be held
+high (inactive) while the chains shift. The shift constraints assume it, and
+no reset edge is timed in that mode.
 
 Views handed over
 =================

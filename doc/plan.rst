@@ -493,8 +493,8 @@ Clocks, resets and modes
 * Each clock-gate enable includes its domain's synchronous reset, so that
   gated flops reset too.
 * Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
-  (both 1, both clocks at 100 MHz from the tester). Capture is timed by
-  ``func``.
+  (both 1, both clocks at 100 MHz from the tester, both resets held
+  inactive). Capture is timed by ``func``.
 
 We delay the core reset to keep it off the AXI ready outputs' timing path. The
 slave first gated its readies with the synchronizer output, a ``clk_core``
