@@ -64,12 +64,63 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS)
 	$(ORFS) clean_route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# TIMING CLOSURE
+# A timing ECO round on the routed database fixes the setup that routing left,
+# by Vt swaps alone, so no cell moves and no wire changes. It starts from
+# parasitics extracted in a session of its own, and the result is timed again
+# the same way.
+ECO = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_SETUP_MARGIN=10 ECO_FILL=0
+ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/apply_swaps.tcl eco/report.tcl constraints/environment.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(ECO_INPUTS) $(FLOW_SDC)
+	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_drt ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef run RUN_SCRIPT=eco/extract.tcl
+	rm -f $(RESULTS)/5_2_route.swaps
+	$(ECO) RUN_LOG_NAME_STEM=5_2_closure ECO_MODE=func ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef \
+	  ECO_OUTPUT=$@ run RUN_SCRIPT=eco/timing_round.tcl
+	if [ -f $(RESULTS)/5_2_route.swaps ]; then \
+	  $(ECO) RUN_LOG_NAME_STEM=5_2_closure_swaps ODB_FILE=$< SWAP_FILE=$(RESULTS)/5_2_route.swaps \
+	    ECO_OUTPUT=$@ run RUN_SCRIPT=eco/apply_swaps.tcl; \
+	fi
+	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_closed ODB_FILE=$@ SPEF_FILE=$(RESULTS)/5_2_route.spef run RUN_SCRIPT=eco/extract.tcl
+	$(ECO) RUN_LOG_NAME_STEM=5_2_report_closed ECO_MODE=func ODB_FILE=$@ SPEF_FILE=$(RESULTS)/5_2_route.spef \
+	  run RUN_SCRIPT=eco/report.tcl
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_2_route.odb $(FINAL_INPUTS)
 	$(ORFS) clean_finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# 800 MHZ REVISION
+# Timing ECO rounds on the final 770 MHz layout, in a flow variant of its own,
+# with the core clock at 1250 ps. A round of Vt swaps keeps every cell and
+# wire in place. The final report and the GDS are then written as usual.
+ECO800 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250 ECO_SETUP_MARGIN=10 ECO_FILL=1
+ECO800_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco800
+.PHONY: eco800
+eco800: $(ECO800_RESULTS)/6_final.gds
+
+$(ECO800_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+	mkdir -p $(ECO800_RESULTS)
+	rm -f $(ECO800_RESULTS)/round_1.swaps
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
+	if [ -f $(ECO800_RESULTS)/round_1.swaps ]; then \
+	  $(ECO800) RUN_LOG_NAME_STEM=eco800_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO800_RESULTS)/round_1.swaps \
+	    ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
+	fi
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_1 ODB_FILE=$(ECO800_RESULTS)/round_1.odb \
+	  SPEF_FILE=$(ECO800_RESULTS)/round_1.spef run RUN_SCRIPT=eco/extract.tcl
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_report_1 ECO_MODE=func ODB_FILE=$(ECO800_RESULTS)/round_1.odb \
+	  SPEF_FILE=$(ECO800_RESULTS)/round_1.spef SDC_OUTPUT=$(ECO800_RESULTS)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
+	cp $(ECO800_RESULTS)/6_1_fill.sdc $(ECO800_RESULTS)/6_final.sdc
+	cp $(ECO800_RESULTS)/round_1.odb $@
+
+$(ECO800_RESULTS)/6_final.gds: $(ECO800_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	$(ECO800) do-6_report do-gds
 
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
@@ -122,6 +173,23 @@ check-final-selftest:
 	mkdir -p build/selftest
 	$(PYTHON_EXE) tests/cases/bad_final_layout.py build/selftest/bad_final.gds
 	! $(PYTHON_EXE) scripts/check_final.py build/selftest/bad_final.gds --top narva_prn --core $(CORE_AREA)
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and SDC of the final layout, the abstract LEF, and a
+# Liberty timing model for each corner, each written in a session of its own.
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/narva_prn.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/narva_prn.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/narva_prn.spef
+	cp $(RESULTS)/6_final.sdc $(HANDOFF_DIR)/narva_prn.sdc
+	for corner in slow fast; do \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner \
+	    ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	    run RUN_SCRIPT=scripts/handoff_views.tcl || exit 1; \
+	done
 
 # SIGN-OFF
 # Rebuilds the layout from the checkout, then runs every own script and the
