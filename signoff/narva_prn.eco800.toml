@@ -1,3 +1,6 @@
+# The sustained workload runs at the revision's period, for power and IR drop.
+power.workload = "test=workload +period_ns=1.25"
+
 [files]
 odb = "build/narva_prn/results/asap7/narva_prn/eco800/6_final.odb"
 gds = "build/narva_prn/results/asap7/narva_prn/eco800/6_final.gds"
