@@ -79,3 +79,33 @@ typical-only views are estimates. The records below the table give the cause and
      - not known
      - n/a
      - `route-2 <route-2.rst>`_
+   * - first-pass
+     - 5a8492a (sign-off at 73ea1f0)
+     - GDS and full sign-off
+     - -14.1 (sign-off)
+     - -22.8 (sign-off)
+     - -37.0 (shift, SS)
+     - 0
+     - 0 router violations, sign-off drc passes
+     - 7,784 um2 cells, 49.5%
+     - `first-pass <first-pass.rst>`_
+   * - closure-1
+     - 3b9bd12, f3a50e8 (sign-off at b5548bc)
+     - GDS and full sign-off, 11 Vt swaps after routing
+     - +18.3 (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - 0, sign-off drc passes
+     - 7,784 um2 cells, 49.5%
+     - `closure-1 <closure-1.rst>`_
+   * - eco800-1
+     - 3b9bd12 (sign-off at b5548bc)
+     - GDS and full sign-off at 1.25 ns, 57 Vt swaps
+     - +13.3 at 1.25 ns (sign-off)
+     - 0
+     - +4.9
+     - 0
+     - 0 nets rerouted, sign-off drc passes
+     - unchanged
+     - `closure-1 <closure-1.rst>`_

@@ -8,73 +8,81 @@ mispredicted branch, and a history buffer of old tags is walked on exceptions. A
 readback. The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with 160 physical
 predicate registers, 128 flag registers and 15 SRAM macros.
 
-![Placed layout of run place-2](runs/placed.png)
+![Routed layout of run first-pass](runs/route-3-final.png)
 
-The picture shows the placed design of run place-2: the checkpoint SRAMs on the west edge, the two history columns on
-the east edge and the sensor keep-out (dark square) north-east of centre.
+The picture shows the routed layout of run first-pass: the checkpoint SRAMs on the west edge, the two history
+columns on the east edge and the sensor keep-out (dark square) north-east of centre.
 
-**The design is not signed off.** The full `signoff` run has not been made yet, and the 800 MHz ECO revision has not
-been started.
+**The design is not signed off.** Both the 770 MHz base and the 800 MHz revision pass every `signoff` check except
+static IR drop on VDD, which stands open in signoff/pending (3.69% and 3.77% against 3%).
 
 ## Targets and results
 
-Figures come from the runs named: the function checks (`signoff run --only lock,design,bench,coverage,mutants`) at
-commit `e48a088`, and the layout runs at the commits named in [runs/runs.rst](runs/runs.rst).
+Sign-off figures come from `make signoff` and `signoff run signoff/narva_prn.toml -D variant=eco800` on the layout
+of commit 3b9bd12 with the configuration of commit b5548bc (runs closure-1 and eco800-1, recorded in
+runs/signoff.csv); the others from the runs named in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, netlist freeze | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C | placed, ideal clocks: WNS +60.1 ps; not yet routed and extracted | place-2 |
-| Core clock, ECO revision | 800 MHz (1.25 ns) | not started | |
-| RTL freeze gate | placed slack at 1.25 ns of -62.5 ps or better | +37.5 ps (place-1 had missed it by the AXI readies, since fixed) | place-2 |
-| Throughput | one group per cycle | `group_rate_pct` = 100 | signoff bench, workload run |
-| Latency | at most 5 cycles | `latency_cycles` = 5 (largest over all runs) | signoff bench |
-| Size | about 50,000 cells | 54,656 logic cells at 160 registers | synth-1 |
-| Outline | about 1.3 to 1 at 46% | 169.884 x 130.680 um die, 1.300 to 1, 47.2% at global placement | place-1, place-2 |
-| Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | in place, checked by the floorplan check | place-1 |
-| SLVT share | at most 28% (15% planned at the base) | 0% | place-1 |
-| Routing layers | signals M1 to M7, power on M8 and M9 | global route on M2 to M7 with no overflow; detailed route not clean yet | route-1, route-2 |
-| Static IR drop | at most 3% per rail | not run | |
+| Core clock, netlist freeze | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C | met: setup +18.3 ps, hold +4.9 ps, both modes, SS/TT/FF | closure-1 |
+| Core clock, ECO revision | 800 MHz (1.25 ns), same limits | met: setup +13.3 ps, hold +4.9 ps; 57 Vt swaps, no cell moved | eco800-1 |
+| RTL freeze gate | placed slack at 1.25 ns of -62.5 ps or better | +37.5 ps; RTL frozen at 5c20bb8 | place-2 |
+| Throughput | one group per cycle | `group_rate_pct` = 100 | signoff bench |
+| Latency | at most 5 cycles | `latency_cycles` 4 to 5 over the runs | signoff bench |
+| Size | about 50,000 cells | 54,486 logic cells, 62,975 synthesized | closure-1 |
+| Outline | about 1.3 to 1 at 46% | die 169.884 x 130.680 um (1.300 to 1), core 165.564 x 126.360 um, 47.2% at placement | closure-1 |
+| Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | no cell and no M1 to M3 shape in the final GDS (`make check-final`) | closure-1 |
+| SLVT share | at most 28% (15% planned at the base) | 0.4% at the base (`make check-final`) | closure-1 |
+| Routing layers | signals M1 to M7, power on M8 and M9 | met; 0 router violations, DRC and LVS pass | closure-1 |
+| Static IR drop | at most 3% per rail | **open**: VDD 3.69% (3.77% at 800 MHz), VSS 1.61% | closure-1, eco800-1 |
+| Clock-pin slew, port skew | sign-off limits | 39.8 ps at TT (60); 58.4 ps (64.9) | first-pass |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
+| Mutants | sign-off catch rates | pass, one survivor (slot 5 history read enable held on) | signoff mutants |
+
+The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is needed; sign-off judges clock slew.
 
 ## Status
 
 Closed:
-- the trial netlist: the full RTL, placed with scan flops and clock gates, meets the freeze gate at 1.25 ns;
 - the specification (doc/interface.rst, doc/plan.rst), the integration notes and the design review table;
-- the RTL at full size, with the reference model and the self-checking testbench (11 runs, all passing);
-- coverage and mutants in the function checks, with one surviving mutant that no port can observe (listed in
-  doc/design_review.rst);
-- constraints for both modes, the floorplan, pins, power grid, scan swap and stitching, and the flow through
-  placement, with its own floorplan and scan check.
+- the RTL at full size, frozen at 5c20bb8, with the reference model and the self-checking testbench (11 runs);
+- the layout to GDS: floorplan, power grid, scan swap and eight chains, clock trees, routing, fill, and a scripted
+  Vt-swap ECO round after routing (eco/) that closes setup without moving a cell or a wire;
+- sign-off of both bins on every check but IR drop, with the own scripts: four-state simulation, scan shift through
+  every chain of the final netlist, the floorplan check and the final-layout check (keep-out and SLVT share), each
+  seen to fail on a bad input;
+- the 800 MHz revision as a sign-off variant with a frozen start, 0 moved cells and equivalence to the frozen
+  netlist.
 
 Open:
-- routing to a clean GDS: route-1 stopped in detailed routing at 6 M4 spacing errors that the SRAM stacking caused;
-  route-2, with the SRAMs set apart and their clock pins buffered from the register tree, reached global route with
-  no overflow, no setup or hold violation, and its detailed routing has not finished;
-- the first full `signoff` run with its pending list, and the crossing entries of the sign-off configuration;
-- static IR drop and the clock-pin slew check (the scan shift simulation passes on the placed database);
-- RTL freeze: the trial netlist passes the freeze gate (place-2), and the freeze is declared after the first
-  full pass;
-- the 800 MHz ECO revision and the hand-off views.
+- static IR drop on VDD (signoff/pending): sign-off counts each SRAM at its Liberty power plus the specification's
+  figure, 2.4 times the specification's SRAM current, and the east history column lies 36 to 40 um from the last
+  column of VDD bumps. A grid with wider VDD straps on M8 and M9 was started and not finished;
+- the hand-off views: `make handoff` is written and has not been run;
+- the ECO round's routing path (new or resized cells) did not converge in its one trial, so rounds use Vt swaps only.
 
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout. Only the ASAP7 platform of
-OpenROAD-flow-scripts is used.
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout with its Python module. Only the
+ASAP7 platform of OpenROAD-flow-scripts is used.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the flow through global placement with its own checks
 (supply grid, unconstrained endpoints, constraints that match nothing, macros, floorplan and scan targets), the
-four-state simulation, `signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants` and
-`signoff run --early` on the placed database.
+final-layout check on a bad layout (it must fail), the four-state simulation,
+`signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants` and `signoff run --early` on the
+placed database.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages, each restarting from the stage that changed |
-| `make check-floorplan` | the floorplan and scan check on a database (`ODB=...`) |
+| `make synth` ... `make route`, `make final` | the flow stages, each restarting from the stage that changed; `route` includes the ECO round |
+| `make signoff` | builds the base layout from the checkout, runs the own scripts and the full sign-off |
+| `make eco800` | the 800 MHz revision from the final base layout (`signoff ... -D variant=eco800` signs it off) |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner of the base |
+| `make check-floorplan`, `make check-final`, `make scan-sim` | the own checks on a database or GDS |
 | `make ci` | the CI checks above |
 
-Builds go to `build/`, which is best made a link to a folder outside the checkout.
+Builds go to `build/`, which is best made a link to a folder outside the checkout. The thread count is pinned at 8
+(`NUM_CORES`).
