@@ -914,8 +914,8 @@ recover that.
 The RTL is frozen at commit 5c20bb8, the last change to rtl/. Placed timing
 passed the gate there (run place-2: +37.5 ps at 1.25 ns, +60.1 ps at
 1.2987 ns), and the first full pass called for no RTL change (run
-first-pass). Its misses are fixed in the layout and the grid. The frozen
-design measures as follows (run first-pass):
+first-pass). Its misses are fixed in the layout, the shift constraints and the
+grid. The frozen design measures as follows (run first-pass):
 
 .. list-table::
    :header-rows: 1
