@@ -178,18 +178,29 @@ check-final-selftest:
 # GDS, netlist, SPEF and SDC of the final layout, the abstract LEF, and a
 # Liberty timing model for each corner, each written in a session of its own.
 HANDOFF_DIR ?= build/handoff
-.PHONY: handoff
-handoff: $(RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/narva_prn.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/narva_prn.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/narva_prn.spef
-	cp $(RESULTS)/6_final.sdc $(HANDOFF_DIR)/narva_prn.sdc
+.PHONY: handoff handoff-base handoff-eco800
+handoff: handoff-base handoff-eco800
+
+# $(1) results folder, $(2) views folder, $(3) extra ORFS settings
+define handoff_views
+	mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/narva_prn.gds
+	cp $(1)/6_final.v $(2)/narva_prn.v
+	cp $(1)/6_final.spef $(2)/narva_prn.spef
+	cp $(1)/6_final.sdc $(2)/narva_prn.sdc
 	for corner in slow fast; do \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner \
-	    ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(3) CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner \
+	    ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef HANDOFF_SDC=$(1)/6_final.sdc \
+	    HANDOFF_DIR=$(abspath $(2)) \
 	    run RUN_SCRIPT=scripts/handoff_views.tcl || exit 1; \
 	done
+endef
+
+handoff-base: $(RESULTS)/6_final.gds
+	$(call handoff_views,$(RESULTS),$(HANDOFF_DIR)/base)
+
+handoff-eco800: $(ECO800_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
 
 # SIGN-OFF
 # Rebuilds the layout from the checkout, then runs every own script and the

@@ -199,7 +199,8 @@ Both bins are handed over as routed databases, the 770 MHz base and the
 
 * GDS and LEF (abstract with the pins above and the supply pins on M9),
 * the netlist and SPEF,
-* the SDC of each mode (``func``, ``shift``),
+* the functional SDC of the final layout, with the port budgets placed against
+  their reference registers (the shift-mode SDC is not handed over yet),
 * Liberty timing models, one file per corner, written from an SDC without
   input driving cells so that the clock port's driver is not counted twice,
 * the power figure of the sustained workload at each bin.

@@ -763,8 +763,15 @@ and VSS 1.61%. Sign-off counts each SRAM at its Liberty power plus the
 figure above (3.7 mW for a 64x28 and 7.3 mW for a 64x64 in the workload), so
 the history columns draw 2.4 times the current assumed here, and the workload
 gives 104 mW for the block against our 50 mW. The VDD drop is mostly lateral
-on M8, from the bump column at x = 125.6 um to the east edge. Wider VDD straps
-on M8 and M9, at the same pitch, are the next change to the grid.
+on M8, east of the bump column at x = 125.6 um, because M8 is the only
+east-west layer that carries the history columns' current. Wider VDD than VSS
+straps at the same pitch cannot be built, since pdngen keeps one strap
+definition for each layer and grid, and the deck asks for 1 um beside every
+long strap. Run grid-trial-1 rebuilt the grid alone on the closure-1 layout:
+two 2 um VDD straps to each VSS strap on M8 and M9 (9 um pitch) gave 2.27% on
+VDD, but a 6 um checkpoint SRAM can then fall between two VSS straps, and two
+of them lost VSS. The next grid keeps that pattern and gives every checkpoint
+SRAM a VSS strap above it.
 
 Scan and clock gating
 =====================

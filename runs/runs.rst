@@ -109,3 +109,23 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 nets rerouted, sign-off drc passes
      - unchanged
      - `closure-1 <closure-1.rst>`_
+   * - grid-trial-1
+     - closure-1 layout, flow of ffb630d
+     - power grid rebuilt and solved alone (scratch scripts)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged; VDD drop 2.27% to 3.69% by grid, estimates
+     - `grid-trial-1 <grid-trial-1.rst>`_
+   * - handoff-1
+     - this commit, on the closure-1 and eco800-1 layouts
+     - hand-off views of both bins
+     - +33.1 base, +19.0 at 1.25 ns (hand-off session, not sign-off)
+     - n/a
+     - +4.6 base, +4.9 at 1.25 ns (fast corner, hand-off session)
+     - n/a
+     - n/a
+     - unchanged
+     - `handoff-1 <handoff-1.rst>`_

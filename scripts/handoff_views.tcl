@@ -6,12 +6,16 @@ set corner $::env(CORNERS)
 set views $::env(HANDOFF_DIR)
 
 # CONSTRAINTS
+# The final layout's SDC, in which each port budget already names its
+# reference register. The source SDC places the budgets when it is read, and
+# here the clocks are still ideal at that point, which put every port path
+# off by the clock latency (up to -241 ps of hold at the ports).
 # The timing model must not carry the block's own port drivers, or the top
 # counts the driver twice (about 25 ps on every arc). The driving cells are
-# therefore dropped while the flow constraints are read.
+# therefore dropped while the constraints are read.
 rename set_driving_cell handoff_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/narva_prn.sdc
+read_sdc $::env(HANDOFF_SDC)
 rename set_driving_cell {}
 rename handoff_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

@@ -56,9 +56,13 @@ Closed:
 
 Open:
 - static IR drop on VDD (signoff/pending): sign-off counts each SRAM at its Liberty power plus the specification's
-  figure, 2.4 times the specification's SRAM current, and the east history column lies 36 to 40 um from the last
-  column of VDD bumps. A grid with wider VDD straps on M8 and M9 was started and not finished;
-- the hand-off views: `make handoff` is written and has not been run;
+  figure, 2.4 times the specification's SRAM current, and all the current of the history columns runs east on M8
+  from the last column of VDD bumps. Run grid-trial-1 rebuilt only the grid on the closure-1 layout: wider VDD
+  than VSS straps cannot be built by pdngen, and two VDD straps to each VSS strap on M8 and M9 gave 2.27% but left
+  two checkpoint SRAMs without VSS. The next grid must fix that and go through the whole flow;
+- the hand-off views of both bins are built by `make handoff` (GDS, LEF, netlist, SPEF, the functional SDC of the
+  final layout and a Liberty model per corner, run handoff-1); the shift-mode SDC is not among them yet, and the
+  Liberty models have not been checked against sign-off timing;
 - the ECO round's routing path (new or resized cells) did not converge in its one trial, so rounds use Vt swaps only.
 
 ## Tools
@@ -80,7 +84,7 @@ placed database.
 | `make synth` ... `make route`, `make final` | the flow stages, each restarting from the stage that changed; `route` includes the ECO round |
 | `make signoff` | builds the base layout from the checkout, runs the own scripts and the full sign-off |
 | `make eco800` | the 800 MHz revision from the final base layout (`signoff ... -D variant=eco800` signs it off) |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner of the base |
+| `make handoff` | GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner, of the base and the 800 MHz revision |
 | `make check-floorplan`, `make check-final`, `make scan-sim` | the own checks on a database or GDS |
 | `make ci` | the CI checks above |
 
