@@ -75,7 +75,8 @@ Trials
      - 2.27%
      - open
      - VSS of checkpoint SRAMs 0 and 4 unconnected: a 6 um SRAM can fall between VSS straps 7 um apart. Neither
-       ``-extend_to_boundary`` on the SRAM M7 straps nor ``pdngen -skip_trim`` connected them
+       ``-extend_to_boundary`` on the SRAM M7 straps nor ``pdngen -skip_trim``, alone or together, connected them,
+       and an M8 grid of the checkpoint SRAMs' own stopped pdngen (PDN-0179, a channel on M7 it could not repair)
    * - t8
      - 2.0 um at a 6.0 um pitch, both nets
      - same

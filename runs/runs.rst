@@ -120,7 +120,7 @@ typical-only views are estimates. The records below the table give the cause and
      - unchanged; VDD drop 2.27% to 3.69% by grid, estimates
      - `grid-trial-1 <grid-trial-1.rst>`_
    * - handoff-1
-     - this commit, on the closure-1 and eco800-1 layouts
+     - 2dc7ab6, on the closure-1 and eco800-1 layouts
      - hand-off views of both bins
      - +33.1 base, +19.0 at 1.25 ns (hand-off session, not sign-off)
      - n/a

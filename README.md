@@ -61,7 +61,7 @@ Open:
   than VSS straps cannot be built by pdngen, and two VDD straps to each VSS strap on M8 and M9 gave 2.27% but left
   two checkpoint SRAMs without VSS. The next grid must fix that and go through the whole flow;
 - the hand-off views of both bins are built by `make handoff` (GDS, LEF, netlist, SPEF, the functional SDC of the
-  final layout and a Liberty model per corner, run handoff-1); the shift-mode SDC is not among them yet, and the
+  final layout and a Liberty model per corner, run handoff-1 at commit 2dc7ab6); the shift-mode SDC is not among them yet, and the
   Liberty models have not been checked against sign-off timing;
 - the ECO round's routing path (new or resized cells) did not converge in its one trial, so rounds use Vt swaps only.
 
