@@ -558,9 +558,12 @@ Macros
 ------
 
 * The checkpoint column holds the seven 64x28 stacked against the west core
-  edge at mid-height (42 um tall, from y = 40 um to 82 um). They are mirrored
-  (MY) so that their pins, which are on one edge in M4, face east toward the
-  map.
+  edge at mid-height (60.5 um tall, from y = 34.6 um to 95.0 um). They are
+  mirrored (MY) so that their pins, which are on one edge in M4, face east
+  toward the map. They sit 8.64 um apart, one period of the M8 power straps,
+  so that each lies under a VSS strap (section Power grid). The row halo of
+  1.4 um keeps standard-cell rows out of the 2.64 um gaps, where no M5 strap
+  could reach them.
 * The history buffer is two columns of four 64x64 against the east edge, R0 so
   that the pins face west, slot 0 at the north. A column is 112 um tall, which
   leaves about 5 um at either end. A channel of at least 5 um is kept west of
@@ -624,7 +627,7 @@ on M4 and M5 and 0.064 um on M6, and we allow one pin per two tracks.
      - 128
      - M4, M6
      - 832 and 952
-     - 12.3 um of 79.9
+     - 12.3 um of 64.8
 
 The east pins are on M6 because the history columns block M4 over 112 um of
 that edge. On the west edge M4 is free above and below the checkpoint column.
@@ -671,16 +674,22 @@ current.
      - 21.6, and 4.32 over the SRAMs
      - M6 to M8
    * - M8
-     - 1.6
-     - 5.4
+     - 1.88
+     - 8.64, two VDD straps and one VSS strap
      - mesh
    * - M9
-     - 1.6
-     - 5.4
+     - 1.88
+     - 8.64, two VDD straps and one VSS strap
      - mesh, block supply pins
 
-The M7 straps over the logic lie only under every fourth M9 pair, to leave M7
-to signals. The M6 straps over a 64x64 leave about 130 of the 437 M6 tracks
+M8 is the only east-west layer above the logic, and the current of both
+history columns reaches them on it from the last VDD bump column. M8 and M9
+therefore carry two VDD straps for each VSS strap. pdngen builds one strap
+definition for each layer, so the straps have one width, and the KLayout deck
+asks for 1 um beside every long M8 or M9 strap. The VSS strap of each period
+lies over a checkpoint SRAM, and the SRAMs are one period apart, so each meets
+VSS on M8. The M7 straps over the logic are 21.6 um apart, to leave M7 to
+signals. The M6 straps over a 64x64 leave about 130 of the 437 M6 tracks
 across its height free for its east pins. The vias from M6 to M7 and from M8
 to M9 are set at a cut pitch of 0.078 um and 0.114 um, because the default
 arrays break the cut spacing rules.
@@ -770,8 +779,10 @@ definition for each layer and grid, and the deck asks for 1 um beside every
 long strap. Run grid-trial-1 rebuilt the grid alone on the closure-1 layout:
 two 2 um VDD straps to each VSS strap on M8 and M9 (9 um pitch) gave 2.27% on
 VDD, but a 6 um checkpoint SRAM can then fall between two VSS straps, and two
-of them lost VSS. The next grid keeps that pattern and gives every checkpoint
-SRAM a VSS strap above it.
+of them lost VSS. Run grid-2 keeps that pattern and sets the checkpoint SRAMs one
+period apart, so that each lies under a VSS strap. On its placement the same
+set-up gives an estimated 2.30% on VDD and 2.08% on VSS; the sign-off figures
+on that grid are still to come.
 
 Scan and clock gating
 =====================

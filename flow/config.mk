@@ -37,7 +37,9 @@ export MACRO_PLACEMENT_TCL  = flow/macros.tcl
 export PRE_TAPCELL_TCL      = flow/keepout.tcl
 export PDN_TCL              = flow/pdn.tcl
 export MACRO_ROWS_HALO_X    = 1
-export MACRO_ROWS_HALO_Y    = 1
+# The checkpoint SRAMs are 2.64 um apart. Rows in those gaps would lie under
+# no M5 strap, so the halo keeps them out.
+export MACRO_ROWS_HALO_Y    = 1.4
 
 # PLACEMENT
 export PLACE_DENSITY           = 0.60

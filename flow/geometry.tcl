@@ -23,14 +23,14 @@ proc master_size {name} {
 }
 
 # CHECKPOINT COLUMN
-# Seven 64x28 stacked against the west edge at mid-height, on the M4 track
-# pitch. Each SRAM's lowest pin (rd_out[0]) lies too close to the obstruction
-# of the SRAM below it for the M4 spacing rule, so the SRAMs are set 0.48 um
-# apart instead of abutted.
+# Seven 64x28 stacked against the west edge at mid-height. They sit one M8
+# power period apart (pdn.tcl), so that every SRAM lies under the same phase of
+# the M8 straps and meets a VSS strap; abutted SRAMs also break the M4 spacing
+# rule at their lowest pin (rd_out[0]).
 lassign [master_size fakeram7_64x28] checkpoint_width checkpoint_height
 set checkpoint_count 7
-set checkpoint_gap 0.48
-set checkpoint_pitch [expr {ceil(($checkpoint_height + $checkpoint_gap) / $m4_pitch) * $m4_pitch}]
+set power_period 8.64
+set checkpoint_pitch $power_period
 set checkpoint_x1 $core_x1
 set checkpoint_x2 [expr {$checkpoint_x1 + $checkpoint_width}]
 set checkpoint_y1 [snap [expr {($core_y1 + $core_y2 - $checkpoint_count * $checkpoint_pitch) / 2}] $macro_grid]

@@ -6,18 +6,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, straps on M5 and M6 over the logic, and an M8/M9 mesh
-# that carries the block's supply pins on M9. M7 straps sit only under every
-# fourth M9 strap, where they land their vias to M8, to leave M7 to signals.
-# M8 and M9 carry nothing else, so their straps are dense enough that every
-# 6 um SRAM lies under an M8 pair.
+# that carries the block's supply pins on M9. M7 straps every 21.6 um land the
+# vias to M8 and leave the rest of M7 to signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 21.6 -offset 2.528
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+
+# M8 is the only east-west layer above the logic, and the history columns
+# draw their current through it from the last VDD bump column west of them.
+# It therefore carries two VDD straps for each VSS strap. pdngen takes one
+# strap definition a layer, so the straps are equal, and the 1 um spacing of
+# long M8 and M9 straps sets their width. The VSS strap is centred on the
+# checkpoint SRAMs, which are one period apart, so each of them reaches VSS.
+source flow/geometry.tcl
+set power_strap 1.88
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} { set checkpoint_box [$inst getBBox]; break }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set checkpoint_middle [expr {([$checkpoint_box yMin] + [$checkpoint_box yMax]) / 2.0 / $dbu}]
+set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+set vss_start [expr {2 * ($power_strap + 1.0)}]   ;# offsets are strap centres
+set m8_offset [expr {fmod($checkpoint_middle - $core_bottom - $vss_start, $power_period)}]
+if {$m8_offset < 0} { set m8_offset [expr {$m8_offset + $power_period}] }
+add_pdn_stripe -grid core -layer M8 -width $power_strap -spacing 1.0 -pitch $power_period \
+  -offset [format %.3f $m8_offset] -nets {VDD VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $power_strap -spacing 1.0 -pitch $power_period -offset 2.0 \
+  -nets {VDD VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -129,3 +129,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - unchanged
      - `handoff-1 <handoff-1.rst>`_
+   * - grid-2
+     - this flow (see README)
+     - global route
+     - +1.7
+     - 0
+     - 0 violations
+     - 0
+     - n/a
+     - 47% at placement; VDD 2.30%, VSS 2.08% (estimates)
+     - `grid-2 <grid-2.rst>`_

@@ -1,8 +1,8 @@
 """Prints the [power] sources of signoff/narva_prn.toml: each bump as a 16 um pad on the M9 straps beneath it."""
 
 CORE_X1, CORE_Y1, CORE_X2, CORE_Y2 = 2.160, 2.160, 167.724, 128.520
-PITCH = 5.4              # M9 strap pitch of each net
-FIRST_STRAP = {"VDD": 28.36 - 5 * PITCH, "VSS": 4.16}   # centre of the westmost M9 strap of each net
+PERIOD = 8.64            # M9 pattern of flow/pdn.tcl: VDD, VDD, VSS, 1.88 um straps 1 um apart
+FIRST_STRAPS = {"VDD": (4.16, 7.04), "VSS": (9.92,)}   # centres of the westmost straps of each net
 BUMP_PITCH = 50.0
 BUMP_OFFSET = {"VDD": 25.0, "VSS": 0.0}   # staggered lattices from the core origin
 PAD = 16.0
@@ -18,15 +18,14 @@ for net in ("VDD", "VSS"):
     while y <= CORE_Y2:
         x = CORE_X1 + offset
         while x <= CORE_X2:
-            strap = FIRST_STRAP[net]
-            while strap <= CORE_X2:
+            straps = [first + PERIOD * index for first in FIRST_STRAPS[net] for index in range(30)]
+            for strap in sorted(strap for strap in straps if strap <= CORE_X2):
                 if abs(strap - x) <= PAD / 2:
                     for dy in (-PAD / 2 + 2, 0.0, PAD / 2 - 2):
                         point_y = min(max(y + dy, STRAP_Y1 + 0.1), STRAP_Y2 - 0.1)
                         point = ("M9", round(strap, 3), round(point_y, 3))
                         if point not in points:
                             points.append(point)
-                strap += PITCH
             x += BUMP_PITCH
         y += BUMP_PITCH
     print(f"sources.{net} = [")

@@ -14,7 +14,11 @@ The picture shows the routed layout of run first-pass: the checkpoint SRAMs on t
 columns on the east edge and the sensor keep-out (dark square) north-east of centre.
 
 **The design is not signed off.** Both the 770 MHz base and the 800 MHz revision pass every `signoff` check except
-static IR drop on VDD, which stands open in signoff/pending (3.69% and 3.77% against 3%).
+static IR drop on VDD, which stands open in signoff/pending (3.69% and 3.77% against 3%). The flow now builds a new
+power grid against that drop (run grid-2: two VDD straps to each VSS strap on M8 and M9, the checkpoint SRAMs one
+strap period apart). It has been run through global routing only, with setup +1.7 ps, no overflow and an
+estimated 2.3% on VDD; the sign-off figures below come from the earlier grid until the new layout is routed and
+signed off.
 
 ## Targets and results
 
@@ -34,7 +38,7 @@ runs/signoff.csv); the others from the runs named in [runs/runs.rst](runs/runs.r
 | Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | no cell and no M1 to M3 shape in the final GDS (`make check-final`) | closure-1 |
 | SLVT share | at most 28% (15% planned at the base) | 0.4% at the base (`make check-final`) | closure-1 |
 | Routing layers | signals M1 to M7, power on M8 and M9 | met; 0 router violations, DRC and LVS pass | closure-1 |
-| Static IR drop | at most 3% per rail | **open**: VDD 3.69% (3.77% at 800 MHz), VSS 1.61% | closure-1, eco800-1 |
+| Static IR drop | at most 3% per rail | **open**: VDD 3.69% (3.77% at 800 MHz), VSS 1.61%; new grid estimated at 2.3% and 2.1%, not signed off | closure-1, eco800-1, grid-2 |
 | Clock-pin slew, port skew | sign-off limits | 39.8 ps at TT (60); 58.4 ps (64.9) | first-pass |
 | Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
 | Mutants | sign-off catch rates | pass, one survivor (slot 5 history read enable held on) | signoff mutants |
@@ -57,9 +61,9 @@ Closed:
 Open:
 - static IR drop on VDD (signoff/pending): sign-off counts each SRAM at its Liberty power plus the specification's
   figure, 2.4 times the specification's SRAM current, and all the current of the history columns runs east on M8
-  from the last column of VDD bumps. Run grid-trial-1 rebuilt only the grid on the closure-1 layout: wider VDD
-  than VSS straps cannot be built by pdngen, and two VDD straps to each VSS strap on M8 and M9 gave 2.27% but left
-  two checkpoint SRAMs without VSS. The next grid must fix that and go through the whole flow;
+  from the last column of VDD bumps. Run grid-trial-1 showed that wider VDD than VSS straps cannot be built by
+  pdngen; grid-2 puts two VDD straps to each VSS strap on M8 and M9 and spaces the checkpoint SRAMs so that each
+  meets a VSS strap. Detailed routing, the closure round, GDS and sign-off of both bins on that grid are not run;
 - the hand-off views of both bins are built by `make handoff` (GDS, LEF, netlist, SPEF, the functional SDC of the
   final layout and a Liberty model per corner, run handoff-1 at commit 2dc7ab6); the shift-mode SDC is not among them yet, and the
   Liberty models have not been checked against sign-off timing;
