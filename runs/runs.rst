@@ -130,7 +130,7 @@ typical-only views are estimates. The records below the table give the cause and
      - unchanged
      - `handoff-1 <handoff-1.rst>`_
    * - grid-2
-     - this flow (see README)
+     - 2e9fe9f
      - global route
      - +1.7
      - 0

@@ -16,7 +16,7 @@ columns on the east edge and the sensor keep-out (dark square) north-east of cen
 **The design is not signed off.** Both the 770 MHz base and the 800 MHz revision pass every `signoff` check except
 static IR drop on VDD, which stands open in signoff/pending (3.69% and 3.77% against 3%). The flow now builds a new
 power grid against that drop (run grid-2: two VDD straps to each VSS strap on M8 and M9, the checkpoint SRAMs one
-strap period apart). It has been run through global routing only, with setup +1.7 ps, no overflow and an
+strap period apart). It has been run through global routing only (commit 2e9fe9f), with setup +1.7 ps, no overflow and an
 estimated 2.3% on VDD; the sign-off figures below come from the earlier grid until the new layout is routed and
 signed off.
 
