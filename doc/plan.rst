@@ -583,7 +583,7 @@ Logic regions
 * The AXI slave sits in the north-west corner.
 * The sensor keep-out is a 12 x 12 um placement blockage with routing
   blockages on M1 to M3, centred at 60% of the core width and height
-  (x = 95.0 um, y = 73.1 um). It takes 0.7% of the core. No cell and no M1 or
+  (x = 101.5 um, y = 78.0 um). It takes 0.7% of the core. No cell and no M1 or
   M2 rail is there. The tag buses pass beside it, and the placement density
   around it is held down rather than packed.
 
