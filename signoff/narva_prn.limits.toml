@@ -97,3 +97,9 @@ min = 100
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 5
+
+# OUTLINE AT RTL FREEZE
+# 1.3 to 1 at 46% starting utilization: 169.884 x 130.680 um die
+[[goal]]
+figure = "die_area_um2"
+max = 22201
