@@ -20,7 +20,7 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_SDC = constraints/narva_prn.sdc constraints/environment.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepout.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/place.tcl flow/global_place_done.tcl flow/scan_stitch.tcl
-CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_done.tcl $(FLOW_SDC)
+CTS_INPUTS = flow/config.mk flow/cts_prepare.tcl flow/cts_done.tcl flow/scan_restitch.tcl $(FLOW_SDC)
 ROUTE_INPUTS = flow/config.mk
 FINAL_INPUTS = flow/config.mk flow/final_prepare.tcl flow/final_report.tcl
 
@@ -203,17 +203,31 @@ handoff-eco800: $(ECO800_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
 
 # SIGN-OFF
-# Rebuilds the layout from the checkout, then runs every own script and the
-# full sign-off, and fails at the end if any of them failed.
+# Rebuilds both bins from the checkout, then runs every own script on each
+# final layout and the full sign-off of each bin. It fails at the end if a
+# script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ECO800_OUT ?= build/signoff/eco800
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(RESULTS)/6_final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory check-final || failed="$$failed check-final"; \
-	signoff run signoff/narva_prn.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	for bin in base eco800; do \
+	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
+	  echo "make signoff: own scripts on the $$bin layout"; \
+	  $(MAKE) --no-print-directory scan-sim SCAN_ODB=$$results/6_final.odb SCAN_SIM_DIR=build/scan-sim/$$bin \
+	    || failed="$$failed scan-sim:$$bin"; \
+	  $(MAKE) --no-print-directory check-final FINAL_GDS=$$results/6_final.gds || failed="$$failed check-final:$$bin"; \
+	done; \
+	for run in "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)"; do \
+	  set -- $$run; \
+	  mkdir -p $$(dirname $$2); \
+	  signoff run signoff/narva_prn.toml -D variant=$$1 --out $$2 -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$2.log; \
+	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$2.log | tail -n 1); \
+	  echo "make signoff: $$1 verdict: $${verdict:-none}"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff:$$1"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

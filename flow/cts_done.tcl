@@ -31,10 +31,12 @@ proc driver_of {net} {
 
 # SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own beside its clock pins, fed from the
-# net that feeds the nearest leaf buffer of its clock's register tree. The
-# buffer is then one more leaf, so the SRAM is clocked with the flops around
-# it. A pin hung straight on a leaf net lagged its flops by about 140 ps at the
-# fast corner, because of its 25 fF load at the end of a long branch.
+# net one level above the nearest leaf buffer of its clock's register tree. A
+# pin hung straight on a leaf net lagged its flops by about 140 ps at the fast
+# corner, because of its 25 fF load at the end of a long branch. A buffer level
+# with the leaves still lagged them by about 45 ps, since it drives the SRAM's
+# clock pins more slowly than a leaf drives its flops, and each SRAM input then
+# needed hold buffers. The SRAM paths have over 150 ps of setup slack to give.
 set sram_pins {}
 foreach entry $::sram_clock_pins {
   dict lappend sram_pins [[[lindex $entry 0] getInst] getName] $entry
@@ -56,6 +58,10 @@ dict for {name entries} $sram_pins {
     }
   }
   set feed [[[driver_of $best] findITerm A] getNet]
+  set parent [driver_of $feed]
+  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+    set feed [[$parent findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $clock_buffer clkbuf_sram_$index]
   set net [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
@@ -130,6 +136,8 @@ while {$gap > $step / 2 && $added < 40} {
   incr added
 }
 puts "clk_axi delay buffers: $added"
+
+source flow/scan_restitch.tcl
 
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which the SDC can find only

@@ -86,7 +86,7 @@ placed database.
 | Target | What it does |
 |---|---|
 | `make synth` ... `make route`, `make final` | the flow stages, each restarting from the stage that changed; `route` includes the ECO round |
-| `make signoff` | builds the base layout from the checkout, runs the own scripts and the full sign-off |
+| `make signoff` | builds both bins from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless both verdicts are SIGNOFF PASS |
 | `make eco800` | the 800 MHz revision from the final base layout (`signoff ... -D variant=eco800` signs it off) |
 | `make handoff` | GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner, of the base and the 800 MHz revision |
 | `make check-floorplan`, `make check-final`, `make scan-sim` | the own checks on a database or GDS |
