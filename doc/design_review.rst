@@ -10,7 +10,8 @@ left open (S1 to S5). A third covered the later change that registers the
 flush and checks it in the next cycle (F1 to F8), and a fourth the change
 that delays the internal core reset by two core edges (D1, D2). Each finding below is fixed
 in the plan, in the interface specification or in the RTL, or was shown not
-to hold on the RTL.
+to hold on the RTL. The last row (M1) holds the one mutant that the sign-off
+mutant check leaves alive, because no test can see it.
 
 Bench runs are named by their plusargs (``+test=...``), and sign-off checks by
 their group in ``signoff``. The result column is filled in from the run that
@@ -294,3 +295,18 @@ directed cases for them.
      - next placement run in runs/
      - route-2 and first-pass were built with it; in first-pass sign-off's functional setup misses only at the
        writeback decoder, and shift-mode setup passes
+   * - M1
+     - With slot 5's history read enable held at 1, that register file is
+       read in every cycle. A history read is used in the next cycle only,
+       and each commit and walk row makes its own read just before its use,
+       so an extra read is overwritten before anything uses it. No port
+       changes, only read power.
+     - low
+     - None in the RTL. A check on the register file's read enable against
+       the read cycles of the plan (History buffer) cannot be written in the
+       bench. Sign-off rejects a bench that reaches inside the design
+       (``bench/inside``) and runs the bench on the flattened mutated RTL and
+       on netlists, where the wrapper no longer exists.
+     - no test; ``signoff`` mutants lists it
+     - survivor; 29 of 30 over all modules and 20 of 20 in control logic
+       caught (``signoff`` mutants, commit c0fef7a)

@@ -439,7 +439,10 @@ its row is never read. The row of the group renamed in F is written in F+1 and
 does no harm.
 
 The read port serves commit and the walk, which is why commits stop during a
-walk. A read of a row written in the same cycle returns the old row. A walk
+walk. All eight register files are read together, in each cycle in which a
+commit is taken (``rob_commit_valid`` and ``rob_commit_ready`` high) and in
+the walk's read cycles given in the interface specification (Walk). A read in
+any other cycle is never used and costs only power. A read of a row written in the same cycle returns the old row. A walk
 therefore waits in F+2, while the group renamed in F+1 writes its row, and
 reads from F+3. A commit of G in F+1 or F+2 of its own restore reads row G
 before the clear lands. A read-correction register remembers the slots being
