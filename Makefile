@@ -122,6 +122,17 @@ $(ECO800_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
 $(ECO800_RESULTS)/6_final.gds: $(ECO800_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 	$(ECO800) do-6_report do-gds
 
+# Slack of the revision before and after its round, by mode and corner, on the
+# flow's extraction, for the round's record.
+ECO800_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250 run RUN_SCRIPT=eco/corners.tcl
+.PHONY: eco800-record
+eco800-record: $(ECO800_RESULTS)/6_final.gds
+	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_before RECORD_LABEL=before \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_0.spef
+	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_after RECORD_LABEL=after \
+	  ODB_FILE=$(ECO800_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_1.spef
+	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco800/eco800_round_1.log
+
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
 picture:
