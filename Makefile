@@ -186,39 +186,129 @@ check-final-selftest:
 	! $(PYTHON_EXE) scripts/check_final.py build/selftest/bad_final.gds --top narva_prn --core $(CORE_AREA)
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC of the final layout, the abstract LEF, and a
-# Liberty timing model for each corner, each written in a session of its own.
+# GDS, netlist and SPEF of the final layout, the abstract LEF, an SDC for each
+# mode (the committed one read on the final layout), and late and early
+# Liberty models for each mode and corner, each written in a session of its
+# own. The power model of each bin comes from its sign-off run's power and
+# IR-drop outputs. MANIFEST says where every view comes from.
 HANDOFF_DIR ?= build/handoff
-.PHONY: handoff handoff-base handoff-eco800
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_SOURCE := commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),\
+  with local changes)
+SIGNOFF_ECO800_OUT ?= build/signoff/eco800
+.PHONY: handoff handoff-base handoff-eco800 power-model-base power-model-eco800
 handoff: handoff-base handoff-eco800
 
 # $(1) results folder, $(2) views folder, $(3) extra ORFS settings
 define handoff_views
+	rm -rf $(2)
 	mkdir -p $(2)
 	cp $(1)/6_final.gds $(2)/narva_prn.gds
 	cp $(1)/6_final.v $(2)/narva_prn.v
 	cp $(1)/6_final.spef $(2)/narva_prn.spef
-	cp $(1)/6_final.sdc $(2)/narva_prn.sdc
-	for corner in slow fast; do \
-	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(3) CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner \
-	    ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef HANDOFF_SDC=$(1)/6_final.sdc \
-	    HANDOFF_DIR=$(abspath $(2)) \
-	    run RUN_SCRIPT=scripts/handoff_views.tcl || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(3) CORNERS="$(HANDOFF_CORNERS)" RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
+	    ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(2)) \
+	    HANDOFF_SOURCE="$(HANDOFF_SOURCE)" run RUN_SCRIPT=scripts/handoff_sdc.tcl || exit 1; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(3) CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner \
+	      ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(1)/6_final.spef HANDOFF_MODE=$$mode HANDOFF_DIR=$(abspath $(2)) \
+	      run RUN_SCRIPT=scripts/handoff_views.tcl || exit 1; \
+	    $(PYTHON_EXE) scripts/handoff_liberty.py $(2)/narva_prn_$${mode}_$$corner --source "$(HANDOFF_SOURCE)" || exit 1; \
+	  done; \
 	done
+endef
+
+# $(1) results folder, $(2) views folder
+define handoff_manifest
+	{ echo "narva_prn hand-off views, $(HANDOFF_SOURCE), from the final layout in $(1)"; \
+	  echo "narva_prn.gds, .v, .spef: 6_final.gds, 6_final.v and 6_final.spef of that layout, copied"; \
+	  echo "narva_prn.lef: write_abstract_lef on 6_final.odb (scripts/handoff_views.tcl)"; \
+	  echo "narva_prn_MODE.sdc: constraints/MODE.sdc read on 6_final.odb with 6_final.spef (scripts/handoff_sdc.tcl)"; \
+	  echo "narva_prn_MODE_CORNER_late.lib, _early.lib: write_timing_model from narva_prn_MODE.sdc, with each port's OCV"; \
+	  echo "  (scripts/handoff_views.tcl, scripts/handoff_liberty.py); read the late one with -max, the early one with -min,"; \
+	  echo "  and derate the instance by 1.0, since the OCV is in the arcs"; \
+	  echo "narva_prn_power.rpt, narva_prn_bump_current.csv: sign-off's power and IR-drop run (scripts/power_model.py)"; \
+	  echo; \
+	  cd $(2) && sha256sum narva_prn.gds narva_prn.v narva_prn.spef narva_prn.lef narva_prn_*.sdc narva_prn_*.lib \
+	    narva_prn_power.rpt narva_prn_bump_current.csv; \
+	} > $(2)/MANIFEST
 endef
 
 handoff-base: $(RESULTS)/6_final.gds
 	$(call handoff_views,$(RESULTS),$(HANDOFF_DIR)/base)
+	$(MAKE) --no-print-directory power-model-base
+	$(call handoff_manifest,$(RESULTS),$(HANDOFF_DIR)/base)
 
 handoff-eco800: $(ECO800_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
+	$(MAKE) --no-print-directory power-model-eco800
+	$(call handoff_manifest,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800)
+
+# The power model needs the bin's sign-off run with power and ir, and fails
+# where that run's power check did not pass.
+power-model-base:
+	$(PYTHON_EXE) scripts/power_model.py --signoff $(SIGNOFF_OUT) --views $(HANDOFF_DIR)/base --bin "770 MHz base"
+
+power-model-eco800:
+	$(PYTHON_EXE) scripts/power_model.py --signoff $(SIGNOFF_ECO800_OUT) --views $(HANDOFF_DIR)/eco800 \
+	  --bin "800 MHz revision"
+
+# MODEL CHECK
+# Times the block through each Liberty model with the hand-off SDC's port
+# budgets and compares the port slacks with sign-off's own timing of the same
+# layout. A session on the layout first finds where sign-off's budgets start at
+# each corner. The selftest shows that one arc shifted by 50 ps fails.
+CHECK_HANDOFF_DIR ?= build/check-handoff
+.PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-selftest
+check-handoff: check-handoff-base check-handoff-eco800
+
+# $(1) results folder, $(2) views folder, $(3) sign-off folder, $(4) work folder, $(5) extra ORFS settings
+define check_handoff
+	rm -rf $(4)
+	mkdir -p $(4)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(ORFS) DONT_USE_CELLS="$(DONT_USE)" $(5) CORNERS=$$corner RUN_LOG_NAME_STEM=check_handoff_$${mode}_$$corner \
+	      ODB_FILE=$(1)/6_final.odb SPEF_FILE=$(abspath $(2))/narva_prn.spef CHECK_MODE=$$mode CHECK_DIR=$(abspath $(4)) \
+	      run RUN_SCRIPT=scripts/check_liberty_model.tcl || exit 1; \
+	  done; \
+	done
+	$(PYTHON_EXE) scripts/check_liberty_model.py --views $(2) --signoff $(3) --work $(4) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+endef
+
+check-handoff-base:
+	$(call check_handoff,$(RESULTS),$(HANDOFF_DIR)/base,$(SIGNOFF_OUT),$(CHECK_HANDOFF_DIR)/base)
+
+check-handoff-eco800:
+	$(call check_handoff,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(SIGNOFF_ECO800_OUT),$(CHECK_HANDOFF_DIR)/eco800,\
+	  FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
+
+SELFTEST_PORT = disp_valid
+check-handoff-selftest:
+	rm -rf build/selftest/handoff
+	mkdir -p build/selftest/handoff
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=check_handoff_selftest \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(abspath $(HANDOFF_DIR))/base/narva_prn.spef CHECK_MODE=func \
+	  CHECK_DIR=$(abspath build/selftest/handoff) run RUN_SCRIPT=scripts/check_liberty_model.tcl
+	$(PYTHON_EXE) tests/cases/shifted_liberty_arc.py $(HANDOFF_DIR)/base/narva_prn_func_slow_late.lib \
+	  build/selftest/handoff/shifted_late.lib --pin $(SELFTEST_PORT) --ps 50
+	$(PYTHON_EXE) scripts/check_liberty_model.py --views $(HANDOFF_DIR)/base --signoff $(SIGNOFF_OUT) \
+	  --work build/selftest/handoff --modes func --corners slow
+	! $(PYTHON_EXE) scripts/check_liberty_model.py --views $(HANDOFF_DIR)/base --signoff $(SIGNOFF_OUT) \
+	  --work build/selftest/handoff --modes func --corners slow \
+	  --models build/selftest/handoff/shifted_late.lib $(HANDOFF_DIR)/base/narva_prn_func_slow_early.lib \
+	  > build/selftest/handoff/shifted.log
+	cat build/selftest/handoff/shifted.log
+	grep -q "setup $(SELFTEST_PORT): model" build/selftest/handoff/shifted.log
 
 # SIGN-OFF
 # Rebuilds both bins from the checkout, then runs every own script on each
 # final layout and the full sign-off of each bin. It fails at the end if a
 # script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
-SIGNOFF_ECO800_OUT ?= build/signoff/eco800
 .PHONY: signoff
 signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds
 	@failed=""; \
