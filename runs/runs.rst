@@ -139,3 +139,23 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - 47% at placement; VDD 2.30%, VSS 2.08% (estimates)
      - `grid-2 <grid-2.rst>`_
+   * - hold-1
+     - 93f9186 (trial from the grid-2 placement)
+     - global route
+     - +3.1
+     - 0
+     - +10.0 (flow); hold buffers 3,389 to 1,999
+     - 0
+     - n/a
+     - 61,730 cells at global route (grid-2 63,120)
+     - `hold-1 <hold-1.rst>`_
+   * - closure-2
+     - grid-2 layout (eaae849), signed off at e2ca667
+     - GDS, sign-off of the base
+     - +14.2 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - VDD 2.31%, VSS 2.10% (sign-off); FAIL only on the stale pending row
+     - `closure-2 <closure-2.rst>`_
