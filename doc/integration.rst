@@ -15,36 +15,48 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 12 26
+   :widths: 10 30 8 8 16 28
 
    * - Edge
      - Interface
      - Pins
      - Layer
      - Order
+     - External budget (share of the period)
    * - North
      - decode (``dec_*``)
      - 234
      - M5
      - slot order, west to east
+     - inputs 45%, ``dec_ready`` 50%
    * - South
      - dispatch (``disp_*``)
      - 543
      - M5
      - slot order, west to east
+     - outputs 45%
    * - East
      - reorder buffer (``rob_*``) and writeback (``wb_*``)
      - 74
      - M6
      - interface groups
+     - inputs 55%, ``rob_commit_ready`` 50%
    * - West
      - AXI4-Lite (``axi_*``), ``test_mode``, ``scan_*``, clocks and resets
      - 128
      - M4, M6
      - interface groups
+     - AXI 40% of the ``clk_axi`` period, scan 30% of its clock's period
+
+Every input has a minimum delay of 0 and every output a minimum external
+delay of 0, both counted from the mean clock arrival at the port registers.
+The budgets in ps at both bins are in the Narva-PRN plan (section Port
+budgets).
 
 The block's supply pins are on M9, and M8 and M9 inside the block carry only
-power. Signals use M1 to M7.
+power. Signals use M1 to M7. No routing layer is left to the chip over the
+block, so chip signals pass around it, and the chip's grid joins the block's
+M9 straps from the bumps.
 
 The thermal sensor's keep-out is a 12 x 12 um area centred at 60% of the core
 width and height. It holds no cell and no wiring on M1 to M3, and the sensor
@@ -183,27 +195,66 @@ The core's grid should be sized for that until the SRAMs' real power is known.
 Scan
 ====
 
-There are eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0
-to 6 are clocked by ``clk_core`` and chain 7 by ``clk_axi``, and no chain mixes
-domains. The chains invert, because the scan flop has only QN. ``scan_en`` and
-``test_mode`` are static in functional operation and both high in shift. Both
-clocks run at 100 MHz from the tester in shift, and both resets must be held
-high (inactive) while the chains shift. The shift constraints assume it, and
-no reset edge is timed in that mode.
+There are eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, each
+with a port buffer at both ends. Chains 0 to 6 are clocked by ``clk_core`` and
+chain 7 by ``clk_axi``, and no chain mixes domains. The scan flop has only QN,
+so a chain inverts when it holds an odd number of flops. Once the clock tree
+is built, each chain visits its flops one leaf buffer at a time, so the order
+of the flops is given by the final netlist, not by the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 3
+     - ``clk_core``
+     - 822
+     - same polarity
+   * - 1, 2, 4, 5, 6
+     - ``clk_core``
+     - 823
+     - inverted
+   * - 7
+     - ``clk_axi``
+     - 57
+     - inverted
+
+``scan_en`` and ``test_mode`` are static in functional operation and both high
+in shift. Both clocks run at 100 MHz from the tester in shift, and both resets
+must be held high (inactive) while the chains shift. The shift constraints
+assume it, and no reset edge is timed in that mode. ``make scan-sim`` traces
+the chains of a database and shifts a pattern through each.
 
 Views handed over
 =================
 
 Both bins are handed over as routed databases, the 770 MHz base and the
-800 MHz revision from the ECO rounds, each with:
+800 MHz revision from the ECO round. ``make handoff`` builds them from the
+final layouts and each bin's sign-off run into ``build/handoff/base`` and
+``build/handoff/eco800``. Each folder holds:
 
-* GDS and LEF (abstract with the pins above and the supply pins on M9),
-* the netlist and SPEF,
-* the functional SDC of the final layout, with the port budgets placed against
-  their reference registers (the shift-mode SDC is not handed over yet),
-* Liberty timing models, one file per corner, written from an SDC without
-  input driving cells so that the clock port's driver is not counted twice,
-* the power figure of the sustained workload at each bin.
+* the GDS, netlist and SPEF of the final layout, and the abstract LEF with
+  the pins above and the supply pins on M9,
+* an SDC for each mode (``narva_prn_func.sdc``, ``narva_prn_shift.sdc``), the
+  committed constraints read on the final layout with the clock tree built,
+  so that every port budget names the register nearest its clock's mean
+  arrival at both corners; the header gives those arrivals,
+* late and early Liberty models for each mode and corner,
+* the power report by component and rail, and the current at each bump feed
+  point, from sign-off's power and IR-drop run,
+* a MANIFEST that names the source and checksum of every file.
+
+The models are written without the port driving cells, so the top counts its
+own drivers once. The block's 5% OCV is already in the arcs: read the late
+model with ``read_liberty -max`` and the early one with ``-min``, and derate
+the block's instance by 1.0. The models carry no power, because
+``write_timing_model`` writes timing arcs only. ``make check-handoff`` times
+the block through each model with the SDC's budgets and compares the port
+slacks with sign-off's, within 15 ps. The largest differences are on ports
+with long port nets, which a model lumps into one pin capacitance.
 
 The SRAM views are typical-only and carry a 10% derate. Timing and power
 figures that rest on them are estimates, and the run records mark it so.
