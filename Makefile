@@ -327,7 +327,7 @@ signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds
 	  signoff run signoff/narva_prn.toml -D variant=$$1 --out $$2 -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$2.log; \
 	  verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$2.log | tail -n 1); \
 	  echo "make signoff: $$1 verdict: $${verdict:-none}"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed="$$failed signoff:$$1"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff:$$1" ;; esac; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
