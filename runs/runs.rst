@@ -159,3 +159,23 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - VDD 2.31%, VSS 2.10% (sign-off); FAIL only on the stale pending row
      - `closure-2 <closure-2.rst>`_
+   * - release-1 (base)
+     - built at 93f9186, checked at 25369eb
+     - GDS, ``make signoff`` from an empty build
+     - +16.9 (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 61,730 cells; VDD 2.31%, VSS 2.10%; SIGNOFF PASS
+     - `release-1 <release-1.rst>`_
+   * - eco800-2
+     - release-1 base
+     - ECO round at 1.25 ns, GDS, sign-off
+     - +11.6 at 1.25 ns (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - n/a
+     - 0 router violations, DRC and LVS pass
+     - 16 Vt swaps, 0 moved; VDD 2.36%; SIGNOFF PASS
+     - `eco800 <eco800.rst>`_
