@@ -16,7 +16,13 @@ Both verdicts were SIGNOFF PASS and every own script passed, but the make target
 Its gate compared the whole verdict line with "SIGNOFF PASS", and the line goes on with the run's name and counts.
 Commit 25369eb matches the first two words, and was seen to reject an open, a run-together and an empty verdict
 line. The checkout was then brought to 25369eb, whose changes to 93f9186 touch no file that a stage reads (make
-rebuilt nothing), and ``make signoff`` was run again on the same build. RESULT_OF_SECOND_RUN
+rebuilt nothing), and ``make signoff`` was run again on the same build. It gave the same verdicts and figures, and passed::
+
+    SIGNOFF PASS narva_prn-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS narva_prn-eco800: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    make signoff: PASS
+
+runs/signoff.csv holds the figures recorded by that second run.
 
 ``lock`` is not applicable in the release folder, which has no locked copy beside it; the same configuration passes
 ``signoff run --only lock`` in the working checkout. The eco800 variant's move bound was recomputed from this base,

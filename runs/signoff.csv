@@ -5,35 +5,35 @@ narva_prn-base,bench_group_rate_pct,100
 narva_prn-base,bench_latency_cycles,4
 narva_prn-base,bench_writeback_seen_cycles,2
 narva_prn-base,bench_writeback_unseen_cycles,1
-narva_prn-base,cell_area_um2,7784.33
+narva_prn-base,cell_area_um2,7642.34
 narva_prn-base,core_area_um2,20920.7
 narva_prn-base,die_area_um2,22200.4
 narva_prn-base,excepted_endpoints,8
 narva_prn-base,exceptions,7
-narva_prn-base,hold_slack_ns,0.004883
+narva_prn-base,hold_slack_ns,0.002252
 narva_prn-base,max_delays_ns,1.2987
 narva_prn-base,period_ns,1.2987
-narva_prn-base,power_mw,104.226
-narva_prn-base,setup_slack_ns,0.018284
+narva_prn-base,power_mw,104.006
+narva_prn-base,setup_slack_ns,0.016932
 narva_prn-base,synth_cells,62975
 narva_prn-base,timed_endpoints,26700
-narva_prn-base,wire_length_um,463413
+narva_prn-base,wire_length_um,458148
 narva_prn-eco800,bench_cycles,2840
 narva_prn-eco800,bench_flag_group_rate_pct,100
 narva_prn-eco800,bench_group_rate_pct,100
 narva_prn-eco800,bench_latency_cycles,4
 narva_prn-eco800,bench_writeback_seen_cycles,2
 narva_prn-eco800,bench_writeback_unseen_cycles,1
-narva_prn-eco800,cell_area_um2,7784.33
+narva_prn-eco800,cell_area_um2,7642.34
 narva_prn-eco800,core_area_um2,20920.7
 narva_prn-eco800,die_area_um2,22200.4
 narva_prn-eco800,excepted_endpoints,8
 narva_prn-eco800,exceptions,7
-narva_prn-eco800,hold_slack_ns,0.004883
+narva_prn-eco800,hold_slack_ns,0.002252
 narva_prn-eco800,max_delays_ns,1.2987
 narva_prn-eco800,period_ns,1.25
-narva_prn-eco800,power_mw,106.831
-narva_prn-eco800,setup_slack_ns,0.013346
+narva_prn-eco800,power_mw,106.6
+narva_prn-eco800,setup_slack_ns,0.011566
 narva_prn-eco800,synth_cells,62975
 narva_prn-eco800,timed_endpoints,26700
-narva_prn-eco800,wire_length_um,463413
+narva_prn-eco800,wire_length_um,458148

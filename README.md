@@ -8,66 +8,71 @@ mispredicted branch, and a history buffer of old tags is walked on exceptions. A
 readback. The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with 160 physical
 predicate registers, 128 flag registers and 15 SRAM macros.
 
-![Routed layout of run first-pass](runs/route-3-final.png)
+![Final layout of the 770 MHz base, run release-1](runs/release-1-base.png)
 
-The picture shows the routed layout of run first-pass: the checkpoint SRAMs on the west edge, the two history
-columns on the east edge and the sensor keep-out (dark square) north-east of centre.
+The final base layout of run release-1: the checkpoint SRAMs on the west edge, the two history columns on the east
+edge and the sensor keep-out (dark square) north-east of centre.
 
-**The design is not signed off.** Both the 770 MHz base and the 800 MHz revision pass every `signoff` check except
-static IR drop on VDD, which stands open in signoff/pending (3.69% and 3.77% against 3%). The flow now builds a new
-power grid against that drop (run grid-2: two VDD straps to each VSS strap on M8 and M9, the checkpoint SRAMs one
-strap period apart). It has been run through global routing only (commit 2e9fe9f), with setup +1.7 ps, no overflow and an
-estimated 2.3% on VDD; the sign-off figures below come from the earlier grid until the new layout is routed and
-signed off.
+**Both bins are signed off.** One `make signoff` on a build from a clean checkout gave SIGNOFF PASS for the 770 MHz
+base and for the 800 MHz revision, and every own script passed (run release-1, below).
 
 ## Targets and results
 
-Sign-off figures come from `make signoff` and `signoff run signoff/narva_prn.toml -D variant=eco800` on the layout
-of commit 3b9bd12 with the configuration of commit b5548bc (runs closure-1 and eco800-1, recorded in
-runs/signoff.csv); the others from the runs named in [runs/runs.rst](runs/runs.rst).
+All figures come from run release-1 unless the last column says otherwise. Its layout was built from an empty build
+folder at commit 93f9186; `make signoff` was then run on that build at commit 25369eb, whose only changes to the
+build inputs are scripts that no stage reads, and recorded runs/signoff.csv. Timing is sign-off's, on its own
+extraction, with 5% OCV. Paths and power through the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Specification | Result | Run |
+| Target | Specification | 770 MHz base | 800 MHz revision |
 |---|---|---|---|
-| Core clock, netlist freeze | 770 MHz (1.2987 ns) at SS, 0.63 V, 100 C | met: setup +18.3 ps, hold +4.9 ps, both modes, SS/TT/FF | closure-1 |
-| Core clock, ECO revision | 800 MHz (1.25 ns), same limits | met: setup +13.3 ps, hold +4.9 ps; 57 Vt swaps, no cell moved | eco800-1 |
-| RTL freeze gate | placed slack at 1.25 ns of -62.5 ps or better | +37.5 ps; RTL frozen at 5c20bb8 | place-2 |
-| Throughput | one group per cycle | `group_rate_pct` = 100 | signoff bench |
-| Latency | at most 5 cycles | `latency_cycles` 4 to 5 over the runs | signoff bench |
-| Size | about 50,000 cells | 54,486 logic cells, 62,975 synthesized | closure-1 |
-| Outline | about 1.3 to 1 at 46% | die 169.884 x 130.680 um (1.300 to 1), core 165.564 x 126.360 um, 47.2% at placement | closure-1 |
-| Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | no cell and no M1 to M3 shape in the final GDS (`make check-final`) | closure-1 |
-| SLVT share | at most 28% (15% planned at the base) | 0.4% at the base (`make check-final`) | closure-1 |
-| Routing layers | signals M1 to M7, power on M8 and M9 | met; 0 router violations, DRC and LVS pass | closure-1 |
-| Static IR drop | at most 3% per rail | **open**: VDD 3.69% (3.77% at 800 MHz), VSS 1.61%; new grid estimated at 2.3% and 2.1%, not signed off | closure-1, eco800-1, grid-2 |
-| Clock-pin slew, port skew | sign-off limits | 39.8 ps at TT (60); 58.4 ps (64.9) | first-pass |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff coverage |
-| Mutants | sign-off catch rates | pass, one survivor (slot 5 history read enable held on) | signoff mutants |
+| Core clock | 770 MHz at freeze, 800 MHz after ECO, SS, 0.63 V, 100 C | setup +16.9 ps at 1.2987 ns | setup +11.6 ps at 1.25 ns |
+| Hold, both modes, SS/TT/FF | 8 ps uncertainty | +2.3 ps (FF) | +2.3 ps (FF) |
+| RTL freeze gate | placed slack at 1.25 ns of -62.5 ps or better | +37.5 ps, RTL frozen at 5c20bb8 (run place-2) | |
+| Throughput, latency | one group a cycle, at most 5 cycles | `group_rate_pct` 100, `latency_cycles` 4 to 5 | same netlist |
+| Size | about 50,000 cells | 54,486 logic cells, 62,975 synthesized; 61,730 standard cells placed | 61,730 |
+| Outline | about 1.3 to 1 at 46%, frozen at 22,201 um2 | die 169.884 x 130.680 um (22,200 um2), core 165.564 x 126.360 um | same |
+| Sensor keep-out | 12 x 12 um, no cells, no M1 to M3 | none in the GDS (`make check-final`) | none |
+| SLVT share | at most 28% | 0.4% (267 cells) | 0.5% (283 cells) |
+| ECO round | Vt swaps, resizing, buffering; at most 3% of cells moved | | 16 Vt swaps, 0 moved, 0 added, equivalent to the frozen netlist |
+| Routing | signals M1 to M7, power on M8 and M9 | 0 router violations, DRC and LVS pass | same |
+| Static IR drop | at most 3% per rail | VDD 2.31%, VSS 2.10% | VDD 2.36%, VSS 2.14% |
+| Power, sustained workload at TT | | 104.0 mW | 106.6 mW |
+| Data slew, SS | sign-off limit 320 ps | 308.1 ps | 308.1 ps |
+| Clock-pin slew, TT | sign-off limit 60 ps | 39.5 ps | 39.5 ps |
+| Port-register skew, clk_core, SS | sign-off limit 64.9 ps (62.5 at 1.25 ns) | 28.0 ps | 28.0 ps |
+| Coverage | 90% of lines and branches | 100% and 100% | |
+| Mutants | sign-off catch rates | 29 of 30, 20 of 20; one survivor (doc/design_review.rst, row M1) | |
 
 The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is needed; sign-off judges clock slew.
 
 ## Status
 
 Closed:
-- the specification (doc/interface.rst, doc/plan.rst), the integration notes and the design review table;
+- the specification (doc/interface.rst, doc/plan.rst), the integration notes (doc/integration.rst) and the design
+  review table;
 - the RTL at full size, frozen at 5c20bb8, with the reference model and the self-checking testbench (11 runs);
-- the layout to GDS: floorplan, power grid, scan swap and eight chains, clock trees, routing, fill, and a scripted
-  Vt-swap ECO round after routing (eco/) that closes setup without moving a cell or a wire;
-- sign-off of both bins on every check but IR drop, with the own scripts: four-state simulation, scan shift through
-  every chain of the final netlist, the floorplan check and the final-layout check (keep-out and SLVT share), each
-  seen to fail on a bad input;
-- the 800 MHz revision as a sign-off variant with a frozen start, 0 moved cells and equivalence to the frozen
-  netlist.
+- the layout of both bins to GDS and their sign-off from one `make signoff` (run release-1), with the own scripts on
+  both final layouts: four-state simulation, scan shift through every chain, the floorplan check and the
+  final-layout check (keep-out and SLVT share), each seen to fail on a bad input;
+- the power grid (two VDD straps to each VSS strap on M8 and M9, run grid-2), which brought the VDD drop from 3.69%
+  to 2.31%;
+- hold buffering: the scan chains are reordered by clock leaf once the tree is built and the SRAMs are clocked one
+  tree level higher, which took the hold buffers from 3,389 to 1,999 (run hold-1);
+- the hand-off views of both bins (`make handoff`, run handoff-2) and the Liberty model check.
 
 Open:
-- static IR drop on VDD (signoff/pending): sign-off counts each SRAM at its Liberty power plus the specification's
-  figure, 2.4 times the specification's SRAM current, and all the current of the history columns runs east on M8
-  from the last column of VDD bumps. Run grid-trial-1 showed that wider VDD than VSS straps cannot be built by
-  pdngen; grid-2 puts two VDD straps to each VSS strap on M8 and M9 and spaces the checkpoint SRAMs so that each
-  meets a VSS strap. Detailed routing, the closure round, GDS and sign-off of both bins on that grid are not run;
-- the hand-off views of both bins are built by `make handoff` (GDS, LEF, netlist, SPEF, the functional SDC of the
-  final layout and a Liberty model per corner, run handoff-1 at commit 2dc7ab6); the shift-mode SDC is not among them yet, and the
-  Liberty models have not been checked against sign-off timing;
-- the ECO round's routing path (new or resized cells) did not converge in its one trial, so rounds use Vt swaps only.
+- the ECO round's resize and buffer path is not used: its one trial stopped in detailed routing (DRT-1231), and the
+  800 MHz target needs only Vt swaps (runs eco800 and eco-resize-1);
+- one mutant survives (slot 5's history read enable held on); no bench can see it, because sign-off does not let a
+  bench look inside the design (doc/design_review.rst, row M1);
+- the flow's own shift-mode timing reads the stock clock-gate views, which stop the clock at a gate whose enable is
+  held, so the flow leaves the registers behind such gates untimed in shift mode; sign-off and the hand-off sessions
+  time them;
+- 756 hold buffers stay on port inputs, because every input has a minimum delay of 0 at the mean clock arrival,
+  kept as the hold budget for integration;
+- the SRAM views are typical-only, and sign-off adds the locked SRAM power to their Liberty power, so the SRAMs count
+  at 2.4 times the specification's figures in the power and IR-drop results; at the specification's SRAM powers the
+  block would draw about 54 mW (an estimate: 104.0 mW less the 49.9 mW of the SRAM views' own Liberty power).
 
 ## Tools
 
@@ -88,7 +93,9 @@ placed database.
 | `make synth` ... `make route`, `make final` | the flow stages, each restarting from the stage that changed; `route` includes the ECO round |
 | `make signoff` | builds both bins from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless both verdicts are SIGNOFF PASS |
 | `make eco800` | the 800 MHz revision from the final base layout (`signoff ... -D variant=eco800` signs it off) |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and a Liberty model per corner, of the base and the 800 MHz revision |
+| `make handoff` | GDS, netlist, SPEF, LEF, an SDC per mode, late and early Liberty models per mode and corner, the power model and a MANIFEST, of both bins (after `make signoff`) |
+| `make check-handoff` | times the block through each Liberty model and compares the port slacks with sign-off's (`check-handoff-selftest` shows a bad model failing) |
+| `make eco800-record` | slack of the 800 MHz revision before and after its round, by mode and corner |
 | `make check-floorplan`, `make check-final`, `make scan-sim` | the own checks on a database or GDS |
 | `make ci` | the CI checks above |
 
