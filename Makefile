@@ -74,7 +74,7 @@ $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb
 # parasitics extracted in a session of its own, and the result is timed again
 # the same way.
 ECO = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" ECO_SETUP_MARGIN=10 ECO_FILL=0
-ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/apply_swaps.tcl eco/report.tcl constraints/environment.sdc
+ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/route_round.tcl eco/apply_swaps.tcl eco/report.tcl constraints/environment.sdc
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(ECO_INPUTS) $(FLOW_SDC)
 	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_drt ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef run RUN_SCRIPT=eco/extract.tcl
 	rm -f $(RESULTS)/5_2_route.swaps

@@ -30,10 +30,13 @@ proc slack_line {label} {
 remove_fillers
 set start_master {}
 set start_location {}
+set start_box {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
   dict set start_master [$inst getName] [[$inst getMaster] getName]
   dict set start_location [$inst getName] [$inst getLocation]
+  dict set start_box [$inst getName] [list [$box xMin] [$box yMin] [$box xMax]]
 }
 set start_count [dict size $start_master]
 global_route -start_incremental
@@ -109,13 +112,10 @@ if {$footprint_changed == 0} {
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while the
 # placement is made legal.
-set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  if {![dict exists $start_master $name] || [dict get $start_master $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } else {
+  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -125,59 +125,82 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# MOVED CELLS
-# At most 3% of the standard cells of the start may move or change.
-set moved 0
+# CHANGED CELLS
+# At most 3% of the standard cells of the start may move or be added.
+set touched {}
+set end_box {}
+set vt_swapped 0
 set resized 0
 set added 0
+set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict set end_box $name [list [$box xMin] [$box yMin] [$box xMax]]
   if {![dict exists $start_master $name]} {
     incr added
+    lappend touched $name
     continue
   }
-  if {[dict get $start_master $name] ne [[$inst getMaster] getName]} { incr resized }
-  if {[dict get $start_location $name] ne [$inst getLocation]} { incr moved }
+  set start_name [dict get $start_master $name]
+  set is_moved [expr {[dict get $start_location $name] ne [$inst getLocation]}]
+  if {$start_name ne $master_name} {
+    if {[vt_free $start_name] eq [vt_free $master_name]} { incr vt_swapped } else { incr resized }
+  }
+  if {$is_moved} { incr moved }
+  if {$start_name ne $master_name || $is_moved} { lappend touched $name }
+}
+set removed {}
+dict for {name master_name} $start_master {
+  if {![dict exists $end_box $name]} { lappend removed $name }
 }
 set share [expr {100.0 * ($moved + $added) / $start_count}]
-puts [format "ECO cells: %d resized, %d added, %d moved, %.2f%% of %d moved or added" \
-  $resized $added $moved $share $start_count]
+puts [format "ECO cells: %d Vt swaps, %d resized, %d buffers added, %d removed, %d moved, %.2f%% of %d moved or added" \
+  $vt_swapped $resized $added [llength $removed] $moved $share $start_count]
 if {$share > 3.0} {
   puts "ECO FAIL: more than 3% of the standard cells moved or were added"
   exit 1
 }
 
-# REROUTING
-# Every net on a changed or moved cell loses its wires and is routed again,
-# and so does every signal net on the cells that abut one. A new cell can take
-# the access point of a neighbour's pin, and the detailed router then stops on
-# that pin (DRT-1231).
-proc row_key {inst} {
-  return [lindex [$inst getLocation] 1]
+# REROUTED NETS
+# The router chooses the access points of a run of abutting cells together, so
+# a cell that changed, moved, came or went can move the access point that a
+# neighbour's kept via lands on. Every signal net on such a run, before and
+# after the change, therefore loses its wires. Clock nets keep theirs.
+proc abutting_runs {boxes} {
+  set rows {}
+  dict for {name box} $boxes {
+    lassign $box x1 y x2
+    dict lappend rows $y [list $x1 $x2 $name]
+  }
+  set run_of {}
+  dict for {y cells} $rows {
+    set run {}
+    set end ""
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x1 x2 name
+      if {$end ne "" && $x1 != $end} {
+        foreach member $run { dict set run_of $member $run }
+        set run {}
+      }
+      lappend run $name
+      set end $x2
+    }
+    foreach member $run { dict set run_of $member $run }
+  }
+  return $run_of
 }
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  dict lappend rows [row_key $inst] $inst
-}
-set touched {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set name [$inst getName]
-  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
-      && [dict get $start_location $name] eq [$inst getLocation]} continue
-  lappend touched $inst
-}
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set neighbours {}
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  foreach other [dict get $rows [row_key $inst]] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= $x1 && [$other_box xMin] <= $x2} { dict set neighbours [$other getName] $other }
+set runs_before [abutting_runs $start_box]
+set runs_after [abutting_runs $end_box]
+set affected {}
+foreach name [concat $touched $removed] {
+  if {[dict exists $runs_after $name]} {
+    foreach member [dict get $runs_after $name] { dict set affected $member 1 }
+  }
+  if {[dict exists $runs_before $name]} {
+    foreach member [dict get $runs_before $name] { dict set affected $member 1 }
   }
 }
 
@@ -185,72 +208,82 @@ set rerouted {}
 proc reroute {net} {
   global rerouted
   if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} return
+  if {[$net getSigType] in {POWER GROUND}} return
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   dict set rerouted [$net getName] $net
 }
-foreach inst $touched {
-  foreach iterm [$inst getITerms] { reroute [$iterm getNet] }
+foreach name $touched {
+  foreach iterm [[$block findInst $name] getITerms] { reroute [$iterm getNet] }
 }
-dict for {name inst} $neighbours {
+foreach name [dict keys $affected] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { reroute $net }
   }
 }
-puts "ECO nets rerouted: [dict size $rerouted] (on [llength $touched] changed cells and [dict size $neighbours] neighbours)"
+set run_nets [dict size $rerouted]
+
+# The first iteration of the detailed router splits a wire at the edges of its
+# routing windows. A piece cut on top of a pin, with a truncated end on a
+# gcell line, makes the router of an ECO take that pin into a window that
+# holds none of its access points, and it stops with DRT-1231. Such nets are
+# routed again too.
+set grid [$block getGCellGrid]
+set grid_x {}
+foreach x [$grid getGridX] { dict set grid_x $x 1 }
+set grid_y {}
+foreach y [$grid getGridY] { dict set grid_y $y 1 }
+proc cut_on_pin {net} {
+  global grid_x grid_y
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin [$net getWire]
+  set found 0
+  while {!$found && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0 || (![dict exists $grid_x $x] && ![dict exists $grid_y $y])} continue
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $found
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[cut_on_pin $net]} { reroute $net }
+}
+puts "ECO nets rerouted: [dict size $rerouted] ($run_nets on [dict size $affected] cells in the runs of\
+  [llength $touched] changed cells, [expr {[dict size $rerouted] - $run_nets}] cut on a pin)"
 global_route -end_incremental
 
-# The detailed router routes every net that has guides, over any wires it
-# already has. Only the rerouted nets keep their guides, so the others stay
-# as they are. The guides are kept aside for a net that has to join them.
-set saved_guides {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested]]
-  }
-  dict set saved_guides [$net getName] $guides
-  $net clearGuides
-}
-puts "ECO nets kept as routed: [dict size $saved_guides]"
+set base [file rootname $::env(ECO_OUTPUT)]
+write_db ${base}_grt.odb
+write_sdc -no_timestamp ${base}.sdc
 
-# A pin that still has no access point puts its net back among the rerouted
-# ones, with its guides, and the router runs again.
-set attempt 1
-set route_log [file rootname $::env(ECO_OUTPUT)]_route.log
-set route_command "detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1"
-while {[catch {tee -file $route_log $route_command} message]} {
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin_name]] }
-  if {$iterm eq "NULL"} { error "ECO: no pin $pin_name ($message)" }
-  set net [$iterm getNet]
-  if {[dict exists $rerouted [$net getName]]} { error "ECO: $pin_name is on a rerouted net ($message)" }
-  puts "ECO attempt $attempt: $pin_name has no access point, net [$net getName] is routed again"
-  foreach guide [dict get $saved_guides [$net getName]] {
-    lassign $guide layer via x1 y1 x2 y2 congested
-    odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-  }
-  reroute $net
-  incr attempt
+# DETAILED ROUTING
+# The router keeps its state after an error, so each attempt runs in a process
+# of its own on the globally routed database. A pin that still has no access
+# point puts its net among the rerouted ones for the next attempt.
+set ::env(ECO_ROUTE_INPUT) ${base}_grt.odb
+set ::env(ECO_REROUTE_FILE) ${base}.reroute
+file delete -force $::env(ECO_REROUTE_FILE) $::env(ECO_OUTPUT)
+set route_script [file join [file dirname [info script]] route_round.tcl]
+for {set attempt 1} {1} {incr attempt} {
+  set start [clock seconds]
+  set failed [catch {
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $route_script >@ stdout 2>@ stderr
+  } message options]
+  puts [format "ECO route attempt %d: %.1f min" $attempt [expr {([clock seconds] - $start) / 60.0}]]
+  if {!$failed} break
+  set code [lindex [dict get $options -errorcode] 2]
+  if {$code != 2 || $attempt >= 4} { error "ECO: detailed routing failed ($message)" }
 }
-
-# FILL AND SUPPLY
-# A database that had fill gets it back.
-if {$::env(ECO_FILL)} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
-check_placement
-
-write_db $::env(ECO_OUTPUT)
-write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc
+if {![file exists $::env(ECO_OUTPUT)]} { error "ECO: the routed database was not written" }

@@ -77,5 +77,12 @@ hold -1.0 ps (the flow's view, which reads the stock clock-gate models; sign-off
 The resize and buffer path
 --------------------------
 
-The requirements allow resizing and buffering too. The 800 MHz target needs neither, so no round forces them. The one
-trial of that path stopped in detailed routing with DRT-1231; its cause and what was tried are in run eco-resize-1.
+The requirements allow resizing and buffering too. The 800 MHz target needs neither, so no round forces them. The
+one early trial of that path stopped in detailed routing with DRT-1231. Run eco-resize-1 found the causes (a kept
+wire cut on a pin at a routing window's edge, a retry that reused the router's state, and the clock nets' spacing
+rule, which the router does not read back at their pins) and changed the round. On the closure-1 layout at 1.25 ns
+the changed round routed clean with 59 resized cells and 19 Vt swaps (setup +18.2 ps, hold +4.85 ps on its own
+extraction), but the resizer inserted no buffer, and the result was not signed off. The path stays behind
+``ECO_SEQUENCE``, which the Makefile does not set. The release-1 build ran the round script of commit 93f9186; the
+changed script's Vt-swap path gave the same 57 swaps as eco800-1 on the closure-1 layout, and was not run on the
+release-1 layout.

@@ -179,3 +179,13 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - 16 Vt swaps, 0 moved; VDD 2.36%; SIGNOFF PASS
      - `eco800 <eco800.rst>`_
+   * - eco-resize-1
+     - closure-1 layout, scripts of this record
+     - resize round at 1.25 ns, routed (not signed off)
+     - +18.2 at 1.25 ns (round's extraction)
+     - 0
+     - +4.85 (round's extraction)
+     - n/a
+     - 0 router violations, all nets routed
+     - 59 resized, 19 Vt swaps, 24 moved, 0 buffers added
+     - `eco-resize-1 <eco-resize-1.rst>`_

@@ -61,8 +61,9 @@ Closed:
 - the hand-off views of both bins (`make handoff`, run handoff-2) and the Liberty model check.
 
 Open:
-- the ECO round's resize and buffer path is not used: its one trial stopped in detailed routing (DRT-1231), and the
-  800 MHz target needs only Vt swaps (runs eco800 and eco-resize-1);
+- the ECO round's resize and buffer path is not used by the rounds, since the 800 MHz target needs only Vt swaps.
+  It now routes clean as a scripted stage behind `ECO_SEQUENCE` (run eco-resize-1, on the closure-1 layout), but
+  inserted no buffer and was not signed off; the release-1 build ran the round script as it stood at 93f9186;
 - one mutant survives (slot 5's history read enable held on); no bench can see it, because sign-off does not let a
   bench look inside the design (doc/design_review.rst, row M1);
 - the flow's own shift-mode timing reads the stock clock-gate views, which stop the clock at a gate whose enable is
