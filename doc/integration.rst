@@ -188,9 +188,35 @@ section Power and IR drop).
 
 Each 64x28 SRAM counts at 1.5 mW and each 64x64 at 3 mW, 34.5 mW together.
 The history columns against the east edge draw two thirds of that. Sign-off
-adds these figures to the SRAM views' own Liberty power, so it counts the SRAMs
-at 84 mW in the sustained workload and the block at 104 mW (run first-pass).
-The core's grid should be sized for that until the SRAMs' real power is known.
+adds these figures to the SRAM views' own Liberty power, so it counts the
+SRAMs at 84 mW in the sustained workload. The core's grid should be sized for
+that until the SRAMs' real power is known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, run release-1)
+     - 770 MHz base
+     - 800 MHz revision
+   * - Power, sustained workload at TT
+     - 104.0 mW
+     - 106.6 mW
+   * - Current per rail (VDD in, VSS out)
+     - 148.6 mA
+     - 152.3 mA
+   * - Largest VDD bump, at (126.6, 27.2) um
+     - 37.0 mA
+     - 37.9 mA
+   * - Largest VSS bump, at (152.5, 52.2) um
+     - 35.2 mA
+     - 36.0 mA
+   * - Static IR drop, VDD / VSS
+     - 2.31% / 2.10%
+     - 2.36% / 2.14%
+
+The bump positions in the table are the centres of their feed points, from
+the die origin. The hand-off folder of each bin lists the current at every
+feed point (``narva_prn_bump_current.csv``).
 
 Scan
 ====
@@ -258,3 +284,17 @@ with long port nets, which a model lumps into one pin capacitance.
 
 The SRAM views are typical-only and carry a 10% derate. Timing and power
 figures that rest on them are estimates, and the run records mark it so.
+
+What is open
+============
+
+* The SRAM views are typical-only, and the power and IR-drop figures count
+  the SRAMs at 2.4 times the specification's figures. Both bins must be
+  checked again once the SRAMs' real views are in.
+* The block's drop was solved with the modelled bump sites only. Real bump
+  sites that fall elsewhere need a new solve.
+* The Liberty models lump each port net into one pin capacitance, and keep
+  the clock-tree and reset arcs nominal. They agree with sign-off within
+  15 ps at every compared port.
+* The hold margin at the fast corner is 2.3 ps in both bins, on a path into a
+  checkpoint SRAM's write data inside the block.
