@@ -189,3 +189,13 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, all nets routed
      - 59 resized, 19 Vt swaps, 24 moved, 0 buffers added
      - `eco-resize-1 <eco-resize-1.rst>`_
+   * - handoff-2
+     - release-1 build, 25369eb
+     - hand-off views, power models and model check of both bins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - models within 8.6 ps of sign-off at every port (limit 15)
+     - `handoff-2 <handoff-2.rst>`_
