@@ -18,10 +18,12 @@ base and for the 800 MHz revision, and every own script passed (run release-1, b
 
 ## Targets and results
 
-All figures come from run release-1 unless the last column says otherwise. Its layout was built from an empty build
+All figures come from run release-1 unless a cell names another run. Its layout was built from an empty build
 folder at commit 93f9186; `make signoff` was then run on that build at commit 25369eb, whose only changes to the
 build inputs are scripts that no stage reads, and recorded runs/signoff.csv. Timing is sign-off's, on its own
-extraction, with 5% OCV. Paths and power through the SRAMs rest on their typical-only views and are estimates.
+extraction, with 5% OCV. Paths and power through the SRAMs rest on their typical-only views and are estimates. Later
+commits change the ECO round script (run eco-resize-1, its Vt-swap path unchanged in its one comparison) and the
+records; the release-1 layout was not rebuilt with them.
 
 | Target | Specification | 770 MHz base | 800 MHz revision |
 |---|---|---|---|
