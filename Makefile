@@ -133,6 +133,59 @@ eco800-record: $(ECO800_RESULTS)/6_final.gds
 	  ODB_FILE=$(ECO800_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_1.spef
 	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco800/eco800_round_1.log
 
+# 850 MHZ REVISION
+# The same rounds as the 800 MHz revision's, on the same final 770 MHz layout,
+# with the core clock at 1176 ps.
+ECO850 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 ECO_SETUP_MARGIN=10 ECO_FILL=1
+ECO850_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco850
+.PHONY: eco850
+eco850: $(ECO850_RESULTS)/6_final.gds
+
+$(ECO850_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+	mkdir -p $(ECO850_RESULTS)
+	rm -f $(ECO850_RESULTS)/round_1.swaps
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
+	if [ -f $(ECO850_RESULTS)/round_1.swaps ]; then \
+	  $(ECO850) RUN_LOG_NAME_STEM=eco850_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO850_RESULTS)/round_1.swaps \
+	    ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
+	fi
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_1 ODB_FILE=$(ECO850_RESULTS)/round_1.odb \
+	  SPEF_FILE=$(ECO850_RESULTS)/round_1.spef run RUN_SCRIPT=eco/extract.tcl
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_report_1 ECO_MODE=func ODB_FILE=$(ECO850_RESULTS)/round_1.odb \
+	  SPEF_FILE=$(ECO850_RESULTS)/round_1.spef SDC_OUTPUT=$(ECO850_RESULTS)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
+	cp $(ECO850_RESULTS)/6_1_fill.sdc $(ECO850_RESULTS)/6_final.sdc
+	cp $(ECO850_RESULTS)/round_1.odb $@
+
+$(ECO850_RESULTS)/6_final.gds: $(ECO850_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	$(ECO850) do-6_report do-gds
+
+# Before the first round: the base timed at 1176 ps on its own extraction,
+# every setup endpoint in a class, and the hold buffers on failing paths.
+.PHONY: eco850-classes
+eco850-classes: $(ECO850_RESULTS)/6_1_fill.odb
+	ODB_FILE=$(RESULTS)/6_final.odb HOLD_CLASS_FILE=$(ECO850_RESULTS)/hold_classes_0.tsv \
+	  openroad -no_init -no_splash -exit scripts/hold_classes.tcl
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_endpoints_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ENDPOINT_FILE=$(abspath $(ECO850_RESULTS))/endpoints_0.txt \
+	  ENDPOINT_SLACK_MAX=100000 HOLD_CLASS_FILE=$(abspath $(ECO850_RESULTS))/hold_classes_0.tsv \
+	  run RUN_SCRIPT=eco/endpoints.tcl
+	$(PYTHON_EXE) scripts/endpoint_classes.py $(ECO850_RESULTS)/endpoints_0.txt \
+	  --hold-classes $(ECO850_RESULTS)/hold_classes_0.tsv
+
+# Slack of the revision before and after its round, by mode and corner, on the
+# flow's extraction, for the round's record.
+ECO850_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 run RUN_SCRIPT=eco/corners.tcl
+.PHONY: eco850-record
+eco850-record: $(ECO850_RESULTS)/6_final.gds
+	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_before RECORD_LABEL=before \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_0.spef
+	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_after RECORD_LABEL=after \
+	  ODB_FILE=$(ECO850_RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_1.spef
+	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco850/eco850_round_1.log
+
 # LAYOUT PICTURE
 PICTURE_ODB ?= $(RESULTS)/3_place.odb
 picture:

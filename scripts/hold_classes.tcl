@@ -63,6 +63,10 @@ foreach class {"port input" "SRAM output" "port output" "SRAM input" "scan SI" "
   dict set counts $class 0
 }
 set total 0
+set listing ""
+if {[info exists ::env(HOLD_CLASS_FILE)]} {
+  set listing [open $::env(HOLD_CLASS_FILE) w]
+}
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} continue
   incr total
@@ -96,7 +100,9 @@ foreach inst [$block getInsts] {
     set class [expr {[[[$source getInst] getMaster] isSequential] ? "flop output to logic" : "other"}]
   }
   dict incr counts $class
+  if {$listing ne ""} { puts $listing "[$inst getName]\t$class" }
 }
+if {$listing ne ""} { close $listing }
 
 puts "Hold buffers by path class"
 dict for {class count} $counts {

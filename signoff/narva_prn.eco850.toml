@@ -1,0 +1,33 @@
+# The sustained workload runs at the revision's period, for power and IR drop.
+power.workload = "test=workload +period_ns=1.176"
+
+[files]
+odb = "build/narva_prn/results/asap7/narva_prn/eco850/6_final.odb"
+gds = "build/narva_prn/results/asap7/narva_prn/eco850/6_final.gds"
+
+# MODES
+# The functional constraints take the core period from CORE_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# 850 MHZ TARGET
+[[goal]]
+figure = "period_ns"
+max = 1.176
+
+# ECO LIMITS
+# Timing ECO rounds on the routed 770 MHz layout: sizing, Vt swaps and buffers. The RTL, macros, pins, power grid
+# and clock tree stay as they are, and at most 3% of the base's 61,730 standard cells move.
+[frozen]
+start = "build/narva_prn/results/asap7/narva_prn/base/6_final.odb"
+keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_moved"
+max = 1851
