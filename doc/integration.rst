@@ -4,11 +4,40 @@ Narva-PRN integration notes
 
 Narva-PRN is one hard block, ``narva_prn``, placed once in each of the 96 cores.
 It sits between decode to the north, dispatch to the south, and the reorder
-buffer and execution units to the east, with debug and test to the west. Its
-core is about 158 by 122 um by the plan's estimate, and the outline is fixed
-from the first synthesis. The behaviour at the ports is in the Narva-PRN
-interface specification, and the floorplan and budgets are derived in the
-Narva-PRN plan.
+buffer and execution units to the east, with debug and test to the west. The
+behaviour at the ports is in the Narva-PRN interface specification, and the
+floorplan and budgets are derived in the Narva-PRN plan.
+
+Outline
+=======
+
+The figures below are read from the final layout (``6_final.odb``) of each
+bin, which share one outline. Block coordinates have their origin at the die's
+lower-left corner, and the abstract LEF has no ORIGIN offset, so they are also
+the LEF's coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die (LEF SIZE, GDS boundary)
+     - 0, 0
+     - 169.884, 130.680
+     - 169.884 x 130.680
+   * - Core (rows)
+     - 2.160, 2.160
+     - 167.724, 128.520
+     - 165.564 x 126.360
+   * - Sensor keep-out
+     - 95.498, 71.976
+     - 107.498, 83.976
+     - 12.000 x 12.000
+
+The keep-out is centred at (101.498, 77.976) um, which is 60% of the core's
+width and height from the core's corner.
 
 Pins
 ====
@@ -58,9 +87,8 @@ power. Signals use M1 to M7. No routing layer is left to the chip over the
 block, so chip signals pass around it, and the chip's grid joins the block's
 M9 straps from the bumps.
 
-The thermal sensor's keep-out is a 12 x 12 um area centred at 60% of the core
-width and height. It holds no cell and no wiring on M1 to M3, and the sensor
-sits over it.
+The thermal sensor's keep-out (see Outline) holds no cell and no wiring on M1
+to M3, and the sensor sits over it.
 
 Clocks
 ======
