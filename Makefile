@@ -262,7 +262,7 @@ power-model-eco800:
 # each corner. The selftest shows that one arc shifted by 50 ps fails.
 CHECK_HANDOFF_DIR ?= build/check-handoff
 .PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-selftest
-check-handoff: check-handoff-base check-handoff-eco800
+check-handoff: check-handoff-base check-handoff-eco800 check-lef-gds
 
 # $(1) results folder, $(2) views folder, $(3) sign-off folder, $(4) work folder, $(5) extra ORFS settings
 define check_handoff
@@ -303,6 +303,29 @@ check-handoff-selftest:
 	  > build/selftest/handoff/shifted.log
 	cat build/selftest/handoff/shifted.log
 	grep -q "setup $(SELFTEST_PORT): model" build/selftest/handoff/shifted.log
+
+# The abstract LEF of each bin against its GDS: outline, and every pin's layer,
+# rectangles and label. The selftest moves one pin by 0.5 um and must fail.
+LEF_GDS_BINS = base eco800
+LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CHECK_LEF_GDS = $(PYTHON_EXE) scripts/check_lef_gds.py --tech $(LAYER_MAP)
+.PHONY: check-lef-gds check-lef-gds-selftest
+check-lef-gds:
+	@failed=""; \
+	for bin in $(LEF_GDS_BINS); do \
+	  $(CHECK_LEF_GDS) --lef $(HANDOFF_DIR)/$$bin/narva_prn.lef --gds $(HANDOFF_DIR)/$$bin/narva_prn.gds || failed="$$failed $$bin"; \
+	done; \
+	test -z "$$failed" || { echo "check-lef-gds: failed in$$failed"; exit 1; }
+
+check-lef-gds-selftest:
+	rm -rf build/selftest/lef-gds
+	mkdir -p build/selftest/lef-gds
+	$(PYTHON_EXE) tests/cases/moved_lef_pin.py $(HANDOFF_DIR)/base/narva_prn.lef build/selftest/lef-gds/moved.lef \
+	  --pin $(SELFTEST_PORT) --dx 0.5
+	! $(CHECK_LEF_GDS) --lef build/selftest/lef-gds/moved.lef --gds $(HANDOFF_DIR)/base/narva_prn.gds \
+	  > build/selftest/lef-gds/moved.log
+	cat build/selftest/lef-gds/moved.log
+	grep -q "pin $(SELFTEST_PORT): LEF [A-Z0-9]* RECT .* has no GDS pin shape" build/selftest/lef-gds/moved.log
 
 # SIGN-OFF
 # Rebuilds both bins from the checkout, then runs every own script on each

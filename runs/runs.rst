@@ -199,3 +199,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - models within 8.6 ps of sign-off at every port (limit 15)
      - `handoff-2 <handoff-2.rst>`_
+   * - lef-gds-1
+     - release-1 build, 25369eb (views of handoff-2)
+     - abstract LEF against GDS, both bins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1036 pin RECTs and the outline equal the GDS exactly
+     - `lef-gds-1 <lef-gds-1.rst>`_
