@@ -250,8 +250,9 @@ HANDOFF_CORNERS = slow fast
 HANDOFF_SOURCE := commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),\
   with local changes)
 SIGNOFF_ECO800_OUT ?= build/signoff/eco800
-.PHONY: handoff handoff-base handoff-eco800 power-model-base power-model-eco800
-handoff: handoff-base handoff-eco800
+SIGNOFF_ECO850_OUT ?= build/signoff/eco850
+.PHONY: handoff handoff-base handoff-eco800 handoff-eco850 power-model-base power-model-eco800 power-model-eco850
+handoff: handoff-base handoff-eco800 handoff-eco850
 
 # $(1) results folder, $(2) views folder, $(3) extra ORFS settings
 define handoff_views
@@ -299,6 +300,11 @@ handoff-eco800: $(ECO800_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory power-model-eco800
 	$(call handoff_manifest,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800)
 
+handoff-eco850: $(ECO850_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850,FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176)
+	$(MAKE) --no-print-directory power-model-eco850
+	$(call handoff_manifest,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850)
+
 # The power model needs the bin's sign-off run with power and ir, and fails
 # where that run's power check did not pass.
 power-model-base:
@@ -308,14 +314,18 @@ power-model-eco800:
 	$(PYTHON_EXE) scripts/power_model.py --signoff $(SIGNOFF_ECO800_OUT) --views $(HANDOFF_DIR)/eco800 \
 	  --bin "800 MHz revision"
 
+power-model-eco850:
+	$(PYTHON_EXE) scripts/power_model.py --signoff $(SIGNOFF_ECO850_OUT) --views $(HANDOFF_DIR)/eco850 \
+	  --bin "850 MHz revision"
+
 # MODEL CHECK
 # Times the block through each Liberty model with the hand-off SDC's port
 # budgets and compares the port slacks with sign-off's own timing of the same
 # layout. A session on the layout first finds where sign-off's budgets start at
 # each corner. The selftest shows that one arc shifted by 50 ps fails.
 CHECK_HANDOFF_DIR ?= build/check-handoff
-.PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-selftest
-check-handoff: check-handoff-base check-handoff-eco800 check-lef-gds
+.PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-eco850 check-handoff-selftest
+check-handoff: check-handoff-base check-handoff-eco800 check-handoff-eco850 check-lef-gds
 
 # $(1) results folder, $(2) views folder, $(3) sign-off folder, $(4) work folder, $(5) extra ORFS settings
 define check_handoff
@@ -339,6 +349,10 @@ check-handoff-eco800:
 	$(call check_handoff,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(SIGNOFF_ECO800_OUT),$(CHECK_HANDOFF_DIR)/eco800,\
 	  FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
 
+check-handoff-eco850:
+	$(call check_handoff,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850,$(SIGNOFF_ECO850_OUT),$(CHECK_HANDOFF_DIR)/eco850,\
+	  FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176)
+
 SELFTEST_PORT = disp_valid
 check-handoff-selftest:
 	rm -rf build/selftest/handoff
@@ -359,7 +373,7 @@ check-handoff-selftest:
 
 # The abstract LEF of each bin against its GDS: outline, and every pin's layer,
 # rectangles and label. The selftest moves one pin by 0.5 um and must fail.
-LEF_GDS_BINS = base eco800
+LEF_GDS_BINS = base eco800 eco850
 LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CHECK_LEF_GDS = $(PYTHON_EXE) scripts/check_lef_gds.py --tech $(LAYER_MAP)
 .PHONY: check-lef-gds check-lef-gds-selftest
@@ -381,23 +395,23 @@ check-lef-gds-selftest:
 	grep -q "pin $(SELFTEST_PORT): LEF [A-Z0-9]* RECT .* has no GDS pin shape" build/selftest/lef-gds/moved.log
 
 # SIGN-OFF
-# Rebuilds both bins from the checkout, then runs every own script on each
+# Rebuilds the three bins from the checkout, then runs every own script on each
 # final layout and the full sign-off of each bin. It fails at the end if a
 # script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
-	for bin in base eco800; do \
+	for bin in base eco800 eco850; do \
 	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
 	  echo "make signoff: own scripts on the $$bin layout"; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_ODB=$$results/6_final.odb SCAN_SIM_DIR=build/scan-sim/$$bin \
 	    || failed="$$failed scan-sim:$$bin"; \
 	  $(MAKE) --no-print-directory check-final FINAL_GDS=$$results/6_final.gds || failed="$$failed check-final:$$bin"; \
 	done; \
-	for run in "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)"; do \
+	for run in "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" "eco850 $(SIGNOFF_ECO850_OUT)"; do \
 	  set -- $$run; \
 	  mkdir -p $$(dirname $$2); \
 	  signoff run signoff/narva_prn.toml -D variant=$$1 --out $$2 -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$2.log; \
