@@ -282,6 +282,26 @@ the block through each model with the SDC's budgets and compares the port
 slacks with sign-off's, within 15 ps. The largest differences are on ports
 with long port nets, which a model lumps into one pin capacitance.
 
+The check arcs of a model are single values, written with every port driven
+ideally. A top adds its own driver's delay into the port's lumped pin
+capacitance and nothing more. Inside the block the same driver also slows the
+first cell behind a data input through its slew, and on a clock port it drives
+the port wire's resistance rather than a lumped load. With ideal ports the
+models agree with the block's own timing within 0.01 ps at every input in
+shift mode (run handoff-3), so the differences come from the drivers at the
+boundary. With the BUFx4_ASAP7_75t_L drivers of the port timing above, the
+fast early models read 3.1 to 3.3 ps less hold slack than sign-off at
+``scan_in[6:0]`` (-0.6 ps against +2.8 ps at ``scan_in[5]``). There, 1.5 ps is
+the slew that the hold buffer behind the port does not see, and 1.8 ps is the
+clock driver's delay into the lumped 15.7 fF of ``clk_core``, which is more
+than it adds through the port wire in the block. Over all inputs the model's
+hold slack lies between 4.0 ps below and 2.6 ps above the block's at the fast
+corner, and between 1.8 ps below and 8.0 ps above at the slow one
+(``wb_pred_tag[17]``, which has 137 ps). Setup at the slow corner lies between
+7.2 ps below and 3.8 ps above. A top path at a block input with less than 8 ps
+of slack through a model should be timed flat with the block's netlist and
+SPEF before it is repaired or accepted.
+
 The SRAM views are typical-only and carry a 10% derate. Timing and power
 figures that rest on them are estimates, and the run records mark it so.
 
@@ -293,8 +313,9 @@ What is open
   checked again once the SRAMs' real views are in.
 * The block's drop was solved with the modelled bump sites only. Real bump
   sites that fall elsewhere need a new solve.
-* The Liberty models lump each port net into one pin capacitance, and keep
-  the clock-tree and reset arcs nominal. They agree with sign-off within
-  15 ps at every compared port.
+* The Liberty models lump each port net into one pin capacitance, keep the
+  clock-tree and reset arcs nominal, and have single-valued check arcs. They
+  agree with sign-off within 15 ps at every compared port, and within 8 ps at
+  every input in shift mode (section Views handed over).
 * The hold margin at the fast corner is 2.3 ps in both bins, on a path into a
   checkpoint SRAM's write data inside the block.

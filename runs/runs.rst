@@ -199,3 +199,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - models within 8.6 ps of sign-off at every port (limit 15)
      - `handoff-2 <handoff-2.rst>`_
+   * - handoff-3
+     - release-1 build, 25369eb
+     - trace of the fast early model's hold at the scan inputs
+     - n/a
+     - n/a
+     - +2.77 sign-off, -0.56 through the model (``scan_in[5]``, FF)
+     - n/a
+     - n/a
+     - views unchanged; 3.3 ps from the port drivers at the model's boundary
+     - `handoff-3 <handoff-3.rst>`_
