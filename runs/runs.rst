@@ -209,3 +209,13 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - 1036 pin RECTs and the outline equal the GDS exactly
      - `lef-gds-1 <lef-gds-1.rst>`_
+   * - handoff-3
+     - release-1 build, 25369eb
+     - trace of the fast early model's hold at the scan inputs
+     - n/a
+     - n/a
+     - +2.77 sign-off, -0.56 through the model (``scan_in[5]``, FF)
+     - n/a
+     - n/a
+     - views unchanged; 3.3 ps from the port drivers at the model's boundary
+     - `handoff-3 <handoff-3.rst>`_
