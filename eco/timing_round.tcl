@@ -109,6 +109,16 @@ if {$footprint_changed == 0} {
   exit
 }
 
+# ROUTING GATE
+# Resized and added cells cost a new placement and routing, so the round goes
+# on only if setup is met on the start's extraction, with estimates on the nets
+# that the repair changed.
+slack_line repaired
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  puts "ECO STOP: setup is not met before routing, so the round is not routed"
+  exit 1
+}
+
 # LEGALIZATION
 # Only new and resized cells may move, so every other cell is locked while the
 # placement is made legal.
