@@ -5,7 +5,7 @@ Narva-PRN plan
 Narva-PRN is the predicate rename unit of our server core. It renames the 16
 architectural predicates, the first-fault register and the condition flags of
 up to eight operations a cycle, in ASAP7 at 770 MHz through netlist
-freeze and at 800 MHz after the ECO rounds. We harden it flat as one level,
+freeze, and at 800 MHz and 850 MHz after the ECO rounds. We harden it flat as one level,
 ``narva_prn``. The map update loop and the 32 read ports of the map and busy
 table span the whole block, so any partition boundary would cut them.
 
@@ -460,8 +460,8 @@ Clocks, resets and modes
      - func
      - shift
    * - ``clk_core``
-     - 1.2987 ns (770 MHz) through netlist freeze, 1.25 ns after the ECO
-       rounds
+     - 1.2987 ns (770 MHz) through netlist freeze, 1.25 ns (800 MHz) and
+       1.176 ns (850 MHz) after the ECO rounds
      - 10 ns
    * - ``clk_axi``
      - Twice the core period, from the core's divider. Its rising edges meet
@@ -470,7 +470,7 @@ Clocks, resets and modes
 
 * Setup uncertainty is 3% of each period, rounded up: 39.0 ps on ``clk_core``
   and 78.0 ps on ``clk_axi``, since 3% of 1298.7 ps is 38.96 ps. Both
-  revisions share one set of limits, so 39.0 ps stays at 800 MHz. Hold
+  revisions share one set of limits, so 39.0 ps stays at 800 MHz and 850 MHz. Hold
   uncertainty is 8 ps. Cells and nets are derated by 5% early and late, and
   the SRAMs by 10%.
 * The clocks are synchronous. The AXI request and the readback data cross with
@@ -847,7 +847,7 @@ uncertainty, before OCV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 15 15 15 15
+   :widths: 24 10 11 11 11 11 11 11
 
    * - Path
      - Share
@@ -855,42 +855,56 @@ uncertainty, before OCV.
      - Internal at 1.2987 ns
      - External at 1.25 ns
      - Internal at 1.25 ns
+     - External at 1.176 ns
+     - Internal at 1.176 ns
    * - ``dec_*`` in
      - 45%
      - 584.4
      - 675.3
      - 562.5
      - 648.5
+     - 529.2
+     - 607.8
    * - ``dec_ready`` out
      - 50%
      - 649.4
      - 610.4
      - 625.0
      - 586.0
+     - 588.0
+     - 549.0
    * - ``disp_*`` out
      - 45%
      - 584.4
      - 675.3
      - 562.5
      - 648.5
+     - 529.2
+     - 607.8
    * - ``rob_*``, ``wb_*`` in
      - 55%
      - 714.3
      - 545.4
      - 687.5
      - 523.5
+     - 646.8
+     - 490.2
    * - ``rob_commit_ready`` out
      - 50%
      - 649.4
      - 610.4
      - 625.0
      - 586.0
+     - 588.0
+     - 549.0
    * - ``axi_*`` in and out (``clk_axi``)
      - 40%
      - 1039.0
      - 1480.4
      - 1000.0
      - 1422.0
+     - 940.8
+     - 1333.2
 
 All figures are in ps. The writeback and ``rob_commit_ready`` budgets are
 ours, since the execution units sit as far away as the reorder buffer. Inputs
@@ -974,6 +988,11 @@ Vt plan and ECO headroom
   slack that routing takes after the placed gate.
 * The RTL, macros, pins, power grid and clock tree structure stay as they are
   in each round, though clock buffers may be resized.
+* The 850 MHz revision (1.176 ns) is made the same way from the 770 MHz
+  layout. At that period 309 endpoints fail by up to 105.8 ps, every one in
+  logic on the core clock (the prepare stage, the pop windows' valid fan-out,
+  and the decode and reorder buffer inputs), and one round of 104 Vt swaps
+  closed them (run eco850-1). The SRAM paths keep 101 ps there.
 
 Names fixed by the limits
 =========================
