@@ -79,7 +79,7 @@ Pins
 
 Every input has a minimum delay of 0 and every output a minimum external
 delay of 0, both counted from the mean clock arrival at the port registers.
-The budgets in ps at both bins are in the Narva-PRN plan (section Port
+The budgets in ps at each bin are in the Narva-PRN plan (section Port
 budgets).
 
 The block's supply pins are on M9, and M8 and M9 inside the block carry only
@@ -101,7 +101,8 @@ Clocks
      - Functional
      - Scan shift
    * - ``clk_core``
-     - 1.2987 ns (770 MHz bin) or 1.25 ns (800 MHz bin)
+     - 1.2987 ns (770 MHz bin), 1.25 ns (800 MHz bin) or 1.176 ns
+       (850 MHz bin)
      - 10 ns
    * - ``clk_axi``
      - twice the core period, from the core's clock divider
@@ -112,7 +113,7 @@ alternate rising edges of ``clk_core`` at the block's boundary, because the AXI
 request and the readback data cross between them with ordinary timing at one
 core period and no exception. The ``axi_*`` ports are timed to ``clk_axi`` at
 the boundary, so the core must deliver and capture them on that clock. Setup
-uncertainty is 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi`` in both bins,
+uncertainty is 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi`` in every bin,
 and hold uncertainty is 8 ps.
 
 Resets
@@ -191,7 +192,7 @@ Port timing
 ===========
 
 The port budgets are the shares of the period in the locked limits, and the
-Narva-PRN plan gives them in ps at both bins (section Port budgets). Inputs are
+Narva-PRN plan gives them in ps at each bin (section Port budgets). Inputs are
 assumed to be driven by BUFx4_ASAP7_75t_L, and outputs to see 4 fF. All
 outputs are driven from flops. ``dec_ready`` and ``rob_commit_ready`` pass
 one gate with the internal core reset after it, and the AXI readies are ANDs
@@ -285,10 +286,12 @@ the chains of a database and shifts a pattern through each.
 Views handed over
 =================
 
-Both bins are handed over as routed databases, the 770 MHz base and the
-800 MHz revision from the ECO round. ``make handoff`` builds them from the
-final layouts and each bin's sign-off run into ``build/handoff/base`` and
-``build/handoff/eco800``. Each folder holds:
+Three bins are handed over as routed databases: the 770 MHz base, and the
+800 MHz and 850 MHz revisions from their ECO rounds, which keep the base's
+cells and wires in place and differ from it only in cell thresholds.
+``make handoff`` builds them from the final layouts and each bin's sign-off
+run into ``build/handoff/base``, ``build/handoff/eco800`` and
+``build/handoff/eco850``. Each folder holds:
 
 * the GDS, netlist and SPEF of the final layout, and the abstract LEF with
   the pins above and the supply pins on M9,
@@ -307,8 +310,10 @@ model with ``read_liberty -max`` and the early one with ``-min``, and derate
 the block's instance by 1.0. The models carry no power, because
 ``write_timing_model`` writes timing arcs only. ``make check-handoff`` times
 the block through each model with the SDC's budgets and compares the port
-slacks with sign-off's, within 15 ps. The largest differences are on ports
-with long port nets, which a model lumps into one pin capacitance.
+slacks with sign-off's, within 15 ps, and compares the abstract LEF's outline
+and every pin's layer, rectangles and label with the GDS (run lef-gds-1). The
+largest timing differences are on ports with long port nets, which a model
+lumps into one pin capacitance.
 
 The check arcs of a model are single values, written with every port driven
 ideally. A top adds its own driver's delay into the port's lumped pin
@@ -337,7 +342,7 @@ What is open
 ============
 
 * The SRAM views are typical-only, and the power and IR-drop figures count
-  the SRAMs at 2.4 times the specification's figures. Both bins must be
+  the SRAMs at 2.4 times the specification's figures. Every bin must be
   checked again once the SRAMs' real views are in.
 * The block's drop was solved with the modelled bump sites only. Real bump
   sites that fall elsewhere need a new solve.
@@ -345,5 +350,5 @@ What is open
   clock-tree and reset arcs nominal, and have single-valued check arcs. They
   agree with sign-off within 15 ps at every compared port, and within 8 ps at
   every input in shift mode (section Views handed over).
-* The hold margin at the fast corner is 2.3 ps in both bins, on a path into a
+* The hold margin at the fast corner is 2.3 ps in every bin, on a path into a
   checkpoint SRAM's write data inside the block.

@@ -219,3 +219,23 @@ typical-only views are estimates. The records below the table give the cause and
      - n/a
      - views unchanged; 3.3 ps from the port drivers at the model's boundary
      - `handoff-3 <handoff-3.rst>`_
+   * - eco850-classes
+     - release-1 base, 4e0164f
+     - base timed at 1.176 ns, setup endpoints by class
+     - -105.8 at 1.176 ns (flow's extraction)
+     - -8,191.8
+     - +2.3 (FF)
+     - n/a
+     - n/a
+     - 309 failing endpoints, all in core-clock logic; no SRAM or port-budget class
+     - `eco850 <eco850.rst>`_
+   * - eco850-1
+     - release-1 base, 4e0164f
+     - ECO round at 1.176 ns, GDS, sign-off
+     - +15.3 at 1.176 ns (sign-off)
+     - 0
+     - +2.25 (sign-off, FF)
+     - n/a
+     - 0 router violations, DRC and LVS pass
+     - 104 Vt swaps, 0 moved; VDD 2.45%, VSS 2.22%; every check but ``record``
+     - `eco850 <eco850.rst>`_
