@@ -239,3 +239,13 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - 104 Vt swaps, 0 moved; VDD 2.45%, VSS 2.22%; every check but ``record``
      - `eco850 <eco850.rst>`_
+   * - eco850-resize
+     - release-1 base, f4f16d1, ``ECO_SEQUENCE=sizeup,buffer,vt_swap``
+     - resize round at 1.176 ns, routed, sign-off as a trial
+     - +11.9 at 1.176 ns (sign-off)
+     - 0
+     - +2.29 (sign-off, FF)
+     - n/a
+     - 0 router violations, DRC and LVS pass
+     - 59 resized, 48 Vt swaps, 22 moved, 0 buffers; FAIL on data slew (16 pins, 325.8 ps)
+     - `eco850-resize <eco850-resize.rst>`_
