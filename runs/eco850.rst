@@ -36,6 +36,25 @@ The round's slack is on the flow's own extraction, and sign-off's on its own ext
 figures of the eco850-1 row come from ``signoff run signoff/narva_prn.toml -D variant=eco850`` on the development
 build (a copy of the release-1 base); the release run's figures are in runs/signoff.csv and the README.
 
+What was tried
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Means
+     - Result
+   * - eco850-1 (released)
+     - Vt swaps only, 10 ps margin
+     - +15.3 ps setup in sign-off, SIGNOFF PASS but for the release row
+   * - eco850-resize (trial)
+     - sizing first, then buffering, then Vt swaps
+     - routed clean, +11.9 ps setup, but 16 scan-enable pins over the 320 ps slew limit
+   * - routing gate
+     - sizing alone at 1.1 ns, to see the gate stop a round
+     - -0.7 ps after repair, ``ECO STOP`` before legalization, as intended
+
 Failing endpoints at the start
 ------------------------------
 
@@ -200,5 +219,6 @@ Not done
 --------
 
 * The round did not resize a cell or add a buffer, so the resize and buffer path of eco/timing_round.tcl was not
-  needed at 850 MHz. Its trial on this start is in the record eco850-resize.
+  needed at 850 MHz. Its trial on the same start (run eco850-resize) routed clean with 59 cells resized and 22
+  moved, but missed the data slew limit on a rerouted scan-enable net, so it is not the released round.
 * The setup margin at SS is 15.3 ps, and the fast-corner hold margin is unchanged at 2.25 ps.
