@@ -37,3 +37,22 @@ narva_prn-eco800,setup_slack_ns,0.011566
 narva_prn-eco800,synth_cells,62975
 narva_prn-eco800,timed_endpoints,26700
 narva_prn-eco800,wire_length_um,458148
+narva_prn-eco850,bench_cycles,2840
+narva_prn-eco850,bench_flag_group_rate_pct,100
+narva_prn-eco850,bench_group_rate_pct,100
+narva_prn-eco850,bench_latency_cycles,4
+narva_prn-eco850,bench_writeback_seen_cycles,2
+narva_prn-eco850,bench_writeback_unseen_cycles,1
+narva_prn-eco850,cell_area_um2,7642.34
+narva_prn-eco850,core_area_um2,20920.7
+narva_prn-eco850,die_area_um2,22200.4
+narva_prn-eco850,excepted_endpoints,8
+narva_prn-eco850,exceptions,7
+narva_prn-eco850,hold_slack_ns,0.002252
+narva_prn-eco850,max_delays_ns,1.2987
+narva_prn-eco850,period_ns,1.176
+narva_prn-eco850,power_mw,111.016
+narva_prn-eco850,setup_slack_ns,0.015271
+narva_prn-eco850,synth_cells,62975
+narva_prn-eco850,timed_endpoints,26700
+narva_prn-eco850,wire_length_um,458148
