@@ -11,8 +11,8 @@ floorplan and budgets are derived in the Narva-PRN plan.
 Outline
 =======
 
-The figures below are read from the final layout (``6_final.odb``) of each
-bin, which share one outline. Block coordinates have their origin at the die's
+The figures below are read from the final layout (``6_final.odb``) of run
+release-2, whose three bins share one outline. Block coordinates have their origin at the die's
 lower-left corner, and the abstract LEF has no ORIGIN offset, so they are also
 the LEF's coordinates.
 
@@ -224,24 +224,30 @@ that until the SRAMs' real power is known.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off, run release-1)
+   * - Figure (sign-off, run release-2)
      - 770 MHz base
      - 800 MHz revision
+     - 850 MHz revision
    * - Power, sustained workload at TT
      - 104.0 mW
      - 106.6 mW
+     - 111.0 mW
    * - Current per rail (VDD in, VSS out)
      - 148.6 mA
      - 152.3 mA
+     - 158.6 mA
    * - Largest VDD bump, at (126.6, 27.2) um
      - 37.0 mA
      - 37.9 mA
+     - 39.4 mA
    * - Largest VSS bump, at (152.5, 52.2) um
      - 35.2 mA
      - 36.0 mA
+     - 37.4 mA
    * - Static IR drop, VDD / VSS
      - 2.31% / 2.10%
      - 2.36% / 2.14%
+     - 2.45% / 2.22%
 
 The bump positions in the table are the centres of their feed points, from
 the die origin. The hand-off folder of each bin lists the current at every
