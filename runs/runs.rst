@@ -249,3 +249,13 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - 59 resized, 48 Vt swaps, 22 moved, 0 buffers; FAIL on data slew (16 pins, 325.8 ps)
      - `eco850-resize <eco850-resize.rst>`_
+   * - release-2
+     - built from cb40fd1 and f4f16d1, signed off at 9cacdbf
+     - GDS of three bins, ``make signoff`` from an empty build, hand-off
+     - +16.9, +11.6 and +15.3 at 1.2987, 1.25 and 1.176 ns (sign-off)
+     - 0
+     - +2.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - SIGNOFF PASS on base, eco800 and eco850; models within 8.6 ps; LEF equals GDS
+     - `release-2 <release-2.rst>`_

@@ -66,8 +66,10 @@ Closed:
 - the ECO round routes a resize or buffer round only when setup is met before routing (seen to stop once);
 - the power grid (two VDD straps to each VSS strap on M8 and M9, run grid-2) and hold buffering (chains reordered
   by clock leaf, SRAM clocks one tree level higher, run hold-1);
-- the hand-off views of the three bins (`make handoff`), the Liberty model check, and the abstract LEF compared with
-  the GDS (`make check-handoff`, run lef-gds-1); the as-built outline and keep-out in the integration notes.
+- the hand-off views of the three bins (`make handoff`), the Liberty model check (worst port 8.6 ps against 15) and
+  the abstract LEF compared with the GDS (`make check-handoff`, runs lef-gds-1 and release-2); the as-built outline
+  and keep-out in the integration notes;
+- CI (`.ci/run`) passed in a clean clone at 34b7437.
 
 Open:
 - the resize and buffer path of the ECO round is still not used by a released bin, since each revision needed only
