@@ -30,11 +30,12 @@ moved and no wire changed.
      - 0 (1,851)
      - 0.6%, 371 of 61,730 (28%), ``make check-final``
      - proved equal to the synthesized netlist (5,818 registers, 586 outputs, 1,411 macro inputs)
-     - every check passes but ``record``, which wants the release run's row
+     - SIGNOFF PASS in run release-2
 
-The round's slack is on the flow's own extraction, and sign-off's on its own extraction with 5% OCV. The sign-off
-figures of the eco850-1 row come from ``signoff run signoff/narva_prn.toml -D variant=eco850`` on the development
-build (a copy of the release-1 base); the release run's figures are in runs/signoff.csv and the README.
+The round's slack is on the flow's own extraction, and sign-off's on its own extraction with 5% OCV. The round was
+first run on a development build (a copy of the release-1 base), where sign-off passed every check but ``record``,
+which wants a row from a release run. Run release-2 then built the same round from an empty build folder and gave
+the same 104 swaps, the same figures and SIGNOFF PASS, recorded in runs/signoff.csv.
 
 What was tried
 --------------
