@@ -25,12 +25,13 @@ an empty build folder and ran `make final`. The checkout was brought to commit f
 before the closure round started; no file that an earlier stage reads differs between the two. `make signoff` then
 ran at commit 9cacdbf (documentation changes only since f4f16d1): it built the 800 MHz and 850 MHz revisions, ran the
 own scripts and sign-off on the three bins, and recorded runs/signoff.csv. The base layout is identical to
-release-1's (same netlist, DEF and closure swaps). Timing is sign-off's, on its own extraction, with 5% OCV. Paths and power through the SRAMs rest on their
-typical-only views and are estimates.
+release-1's (same netlist, DEF and closure swaps). Commits after 9cacdbf change records and documents only. Timing
+is sign-off's, on its own extraction, with 5% OCV. Paths and power through the SRAMs rest on their typical-only views
+and are estimates.
 
 | Target | Specification | 770 MHz base | 800 MHz revision | 850 MHz revision |
 |---|---|---|---|---|
-| Core clock | 770 MHz at freeze, then ECO revisions, SS, 0.63 V, 100 C | setup +16.9 ps at 1.2987 ns | setup +11.6 ps at 1.25 ns | setup +15.3 ps at 1.176 ns |
+| Core clock | 770 MHz at freeze, 800 and 850 MHz by ECO revisions, SS, 0.63 V, 100 C | setup +16.9 ps at 1.2987 ns | setup +11.6 ps at 1.25 ns | setup +15.3 ps at 1.176 ns |
 | Hold, both modes, SS/TT/FF | 8 ps uncertainty | +2.3 ps (FF) | +2.3 ps (FF) | +2.3 ps (FF) |
 | RTL freeze gate | placed slack at 1.25 ns of -62.5 ps or better | +37.5 ps, RTL frozen at 5c20bb8 (run place-2) | | |
 | Throughput, latency | one group a cycle, at most 5 cycles | `group_rate_pct` 100, `latency_cycles` 4 to 5 | same netlist | same netlist |
