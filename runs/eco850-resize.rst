@@ -58,6 +58,75 @@ row of abutting cells that holds one (we did not check which), so the round took
 longer (the router's length figure went from 1794 to 1814) and the slew at its far pins passed 320 ps. The round
 repairs setup and hold only, and it does not time slew after routing, so nothing caught it before sign-off.
 
+Second trial: keeping the slow net's wires
+-----------------------------------------
+
+The miss came from a net whose own pins did not change, so the second trial kept the wires of every such net on a
+changed run whose worst slew at the start was within 10% of the 320 ps limit, and left it to the router's retry to
+take one back in if a pin lost its access point. This change was run from the trial's own checkout and is not in
+the repository; it was, against commit e460d5d::
+
+    diff --git a/eco/timing_round.tcl b/eco/timing_round.tcl
+    index be629a4..6581d24 100644
+    --- a/eco/timing_round.tcl
+    +++ b/eco/timing_round.tcl
+    @@ -226,15 +226,38 @@ proc reroute {net} {
+     foreach name $touched {
+       foreach iterm [[$block findInst $name] getITerms] { reroute [$iterm getNet] }
+     }
+    +# A net that only passes along such a run, with no pin on a changed cell,
+    +# keeps its wires when its slew is within 10% of ASAP7's 320 ps limit, because
+    +# a new route can come out longer. The router's retry takes it back in if a pin
+    +# of it loses its access point.
+    +set slew_keep 288.0
+    +set kept_for_slew {}
+    +proc worst_slew {net} {
+    +  set worst 0.0
+    +  foreach iterm [$net getITerms] {
+    +    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    +    if {$pin eq ""} continue
+    +    set slew [get_property $pin slew_max]
+    +    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    +  }
+    +  return $worst
+    +}
+     foreach name [dict keys $affected] {
+       set inst [$block findInst $name]
+       if {$inst eq "NULL"} continue
+       foreach iterm [$inst getITerms] {
+         set net [$iterm getNet]
+    -    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { reroute $net }
+    +    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} continue
+    +    if {[dict exists $kept_for_slew [$net getName]]} continue
+    +    if {[worst_slew $net] > $slew_keep} {
+    +      dict set kept_for_slew [$net getName] 1
+    +      continue
+    +    }
+    +    reroute $net
+       }
+     }
+     set run_nets [dict size $rerouted]
+    +puts "ECO nets kept for slew: [dict size $kept_for_slew] on the runs, worst slew above $slew_keep ps"
+     
+     # The first iteration of the detailed router splits a wire at the edges of its
+     # routing windows. A piece cut on top of a pin, with a truncated end on a
+
+The repair was the same as in the first trial. One net was kept (576 rerouted instead of 577)::
+
+    ECO nets kept for slew: 1 on the runs, worst slew above 288.0 ps
+    ECO nets rerouted: 576 (564 on 238 cells in the runs of 107 changed cells, 12 cut on a pin)
+
+Detailed routing did not converge. The violations fell to 3 by the 18th iteration and then rose again as the router
+ripped up more widely, to 127, 286 and finally 202 after all 64 iterations, most of them end-of-line keep-outs on M2
+(114) and M3 (18)::
+
+    Error: route_round.tcl, 79 ECO: detailed routing left 202 violations, every net routed: 1
+    ECO route attempt 1: 33.9 min
+
+The kept net's fixed wires next to the changed cells' pins leave the router no legal way in, which is what the run
+rule was written for (run eco-resize-1). So the rule stays, and a slew miss on a rerouted net has to be repaired
+after routing, for example by sizing up its driver in a second round, which was not tried.
+
 Results
 -------
 
@@ -96,7 +165,7 @@ slew had little margin, and it has no slew repair after routing.
 Not done
 --------
 
-* The slew miss was not repaired. Two changes would address it, and neither was tried: keep the wires of a net
-  whose own pins did not move or change, or run ``repair_design`` on the rerouted nets and route again.
+* The slew miss was not repaired. Keeping the net's wires (second trial) stopped the router; repairing the slew
+  after routing, with ``repair_design`` or a larger driver in a second round, was not tried.
 * No buffer was inserted, so routing after buffering is still untried on this layout.
 * The trial's slack before and after by mode and corner was not recorded with ``eco850-record``.

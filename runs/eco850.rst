@@ -52,6 +52,9 @@ What was tried
    * - eco850-resize (trial)
      - sizing first, then buffering, then Vt swaps
      - routed clean, +11.9 ps setup, but 16 scan-enable pins over the 320 ps slew limit
+   * - eco850-resize, second trial
+     - as above, with the slow net's wires kept
+     - detailed routing did not converge (202 violations), round failed
    * - routing gate
      - sizing alone at 1.1 ns, to see the gate stop a round
      - -0.7 ps after repair, ``ECO STOP`` before legalization, as intended

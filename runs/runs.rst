@@ -247,7 +247,7 @@ typical-only views are estimates. The records below the table give the cause and
      - +2.29 (sign-off, FF)
      - n/a
      - 0 router violations, DRC and LVS pass
-     - 59 resized, 48 Vt swaps, 22 moved, 0 buffers; FAIL on data slew (16 pins, 325.8 ps)
+     - 59 resized, 48 Vt swaps, 22 moved, 0 buffers; FAIL on data slew (16 pins, 325.8 ps); a second trial that kept the slow net's wires did not route (202 violations)
      - `eco850-resize <eco850-resize.rst>`_
    * - release-2
      - built from cb40fd1 and f4f16d1, signed off at 9cacdbf

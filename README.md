@@ -75,8 +75,9 @@ Closed:
 Open:
 - the resize and buffer path of the ECO round is still not used by a released bin, since each revision needed only
   Vt swaps. On the released layout at 1.176 ns it routed clean (59 resized, 22 moved) but failed sign-off's data
-  slew limit on 16 scan-enable pins of a net that it rerouted (325.8 ps against 320, run eco850-resize); the buffer
-  move inserted nothing (RSZ-0075);
+  slew limit on 16 scan-enable pins of a net that it rerouted (325.8 ps against 320, run eco850-resize); keeping
+  that net's wires stopped the router (202 violations), and repairing the slew after routing was not tried; the
+  buffer move inserted nothing (RSZ-0075);
 - one mutant survives (slot 5's history read enable held on); no bench can see it, because sign-off does not let a
   bench look inside the design (doc/design_review.rst, row M1);
 - the flow's own shift-mode timing reads the stock clock-gate views, which stop the clock at a gate whose enable is
