@@ -33,7 +33,7 @@ ended with 0 violations. No DRT-1231 came up.
 
 The buffer move inserted nothing. The resizer printed ``RSZ-0075 makeBufferedNet failed`` 66 times, among them for
 ``prepare_valid``, the driver of the pop windows' worst paths, as it did at 1.25 ns in run eco-resize-1. The same
-warning is reported against OpenROAD in the issue titled "Investigate [WARNING RSZ-0073] and [WARNING RSZ-0075]"
+warning is reported in OpenROAD's bug tracker, in the report titled "Investigate [WARNING RSZ-0073] and [WARNING RSZ-0075]"
 for incremental repair after global routing. We did not trace it in the resizer's sources.
 
 Sign-off
