@@ -8,7 +8,8 @@ and four cycles later the renamed group leaves on the dispatch outputs with
 source, old-destination and new-destination tags and a ready bit for each
 source. The reorder buffer commits groups in order and flushes them, and the
 execution units report completed tags on the writeback buses. An AXI4-Lite
-slave gives debug readback of the maps, the free counts and the error bits.
+slave gives debug readback of the maps, the free counts, the error bits and
+two counters of the cycles in which decode was refused, by cause.
 
 The predicate map has 17 entries (P0 to P15, and FFR as entry 16) with 8-bit
 tags into ``NUM_PHYS_PRED`` = 160 physical predicate registers. The parameter
@@ -478,6 +479,41 @@ Decode must keep the following rules:
 * At most one operation of a group asks for a checkpoint. Decode starts a new
   group at a second one.
 
+Stall counters
+--------------
+
+``STALL_FREE`` and ``STALL_OTHER`` (see Registers) count the refused cycles:
+the ``clk_core`` cycles in which ``dec_valid`` is 1 and ``dec_ready`` is 0,
+outside a core reset. A cycle is inside a core reset when ``dec_ready`` is 0
+in it by the reset rule, that is from the cycle that begins at L4 up to and
+including the cycle that begins at H4 (see Core reset). Each refused cycle
+outside a core reset is counted once, in one of the two counters, so their sum
+grows by exactly the number of such cycles seen at the ports.
+
+The split follows the RTL's terms for the conditions above, checked in cycle
+t-1 for a refused cycle t. The cycle goes to ``STALL_OTHER`` when any of these
+held in t-1, whatever the free lists:
+
+* ``rob_flush_valid`` was 1 (a valid flush or an invalid one);
+* a recovery started or was active. These are the cycles in which the rule
+  for flushes above holds ``dec_ready`` at 0: for a valid flush in cycle F,
+  t from F+2 to the cycle after the recovery ends, a recovery extended by a
+  later flush included;
+* the groups in flight, plus the groups accepted and not yet in cycle 2,
+  plus one, plus one more when a group was accepted in t-1, came to more than
+  64. Here a commit in cycle C leaves the in-flight count from C+1.
+
+It goes to ``STALL_FREE`` otherwise, that is when only a free list
+(predicate or flag) could not cover the need. Here the tags freed by a commit
+in cycle C are counted from C+3. A cycle with reasons of both kinds goes to
+``STALL_OTHER``. For example, with 64 groups in flight and no free flag tag,
+a commit in C that frees two flag tags makes C+1 a ``STALL_OTHER`` cycle, and
+C+2 and C+3 ``STALL_FREE`` cycles when decode holds a group with a flag
+writer throughout; ``dec_ready`` can be 1 from C+4.
+
+Each counter is 32 bits and wraps from 2\ :sup:`32` - 1 to 0. Both are 0 after
+a core reset (see Core reset) and are not disturbed by an AXI reset alone.
+
 Commit
 ======
 
@@ -787,7 +823,7 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
      - ``CONFIG``
      - RO
      - [8:0] physical predicate registers (160), [24:16] physical flag
-       registers (128).
+       registers (128), [31:28] revision (1).
    * - ``0x004``
      - ``STATUS``
      - RO, W1C
@@ -806,6 +842,16 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
      - RO
      - [6:0] groups in flight, [13:8] oldest group ID, [21:16] next group
        ID.
+   * - ``0x014``
+     - ``STALL_FREE``
+     - RO
+     - [31:0] refused cycles on decode for a short free list only (see Stall
+       counters).
+   * - ``0x018``
+     - ``STALL_OTHER``
+     - RO
+     - [31:0] refused cycles on decode for a flush, a recovery or the group
+       limit, a short free list included (see Stall counters).
    * - ``0x100`` + 4i
      - ``PRED_MAP[i]``
      - RO
@@ -817,7 +863,12 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
 
 Unused bits read as 0. After reset ``PRED_FREE`` reads 143 and ``FLAG_FREE``
 127, and with no group in flight they return to those values unless bit 11
-has lost a tag.
+has lost a tag. ``STALL_FREE`` and ``STALL_OTHER`` read 0 after a core reset.
+
+``CONFIG[31:28]`` is the revision of the register map. It is 1 in this
+revision, which has the stall counters, and 0 in the first revision, which
+has neither counter: there a read of ``0x014`` or ``0x018`` is a read of an
+unmapped address. Software reads the field before it reads a counter.
 
 Transfers and responses
 -----------------------
@@ -864,6 +915,12 @@ commits or recovery are under way, any value that the register held in that
 window is correct. A read is exact when no recovery is active and nothing has
 been accepted, committed, flushed or written back in the eight core cycles
 before the AR handshake and until the R handshake.
+
+A stall counter read in a core cycle holds the refused cycles that ended at or
+before the start of that cycle. In the RTL a read of ``STALL_FREE`` or
+``STALL_OTHER`` therefore counts every refused cycle before the one that
+begins at the AR handshake and none from that cycle on. A write to either
+counter is SLVERR and has no effect, as for every read-only register.
 
 Resets
 ======
@@ -933,6 +990,13 @@ commit link accepts a transfer.
        lost with the other groups in flight, and dispatch and the reorder
        buffer restart with the renamer. A group accepted at H5 leaves in the
        cycle that begins at H9.
+   * - ``STALL_FREE``, ``STALL_OTHER``
+     - Cleared at each edge from L5 to H4, so they read 0 from the cycle
+       that begins at L5 up to and including the one that begins at H5. The
+       refused cycles from L4 up to and including the one that begins at H4
+       are not counted, since ``dec_ready`` is 0 in them by the reset rule,
+       and counting starts again with the cycle that begins at H5. The count
+       enable is a flop that the core reset clears.
    * - ``rob_flush_valid``, ``wb_*``
      - Ignored from L4 to H4, and taken as usual from H4. A flush in the cycle
        before L4 has no effect. A flush in the cycle before H5 names no group
@@ -963,8 +1027,8 @@ renamer.
 AXI reset
 ---------
 
-An AXI reset alone clears only the slave. Renaming, commits, flushes and the
-sticky bits are not disturbed. The slave is reset by the synchronizer output
+An AXI reset alone clears only the slave. Renaming, commits, flushes, the
+sticky bits and the stall counters are not disturbed. The slave is reset by the synchronizer output
 itself, so its flops take their reset values at L3 and load new state from H3.
 
 * ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 0 from L2 to H2

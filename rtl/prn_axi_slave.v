@@ -37,7 +37,7 @@ module prn_axi_slave (
 
   // REGISTER MAP, WORD ADDRESSES
   localparam [9:0] STATUS_ADDRESS     = 10'h001;
-  localparam [9:0] IN_FLIGHT_ADDRESS  = 10'h004;
+  localparam [9:0] STALL_OTHER_ADDRESS = 10'h006;  // STALL_FREE is at 10'h005
   localparam [9:0] PRED_MAP_FIRST     = 10'h040;
   localparam [9:0] PRED_MAP_LAST      = 10'h050;
   localparam [9:0] FLAG_MAP_ADDRESS   = 10'h060;
@@ -118,7 +118,7 @@ module prn_axi_slave (
   // The readback register in the core reloads every core cycle from readback_address, which holds from the AR
   // handshake until R is answered, so the data sampled one AXI cycle after the handshake belongs to that address.
   wire r_valid_next = ar_held | (r_valid & ~r_taken);
-  wire read_mapped = (readback_address <= IN_FLIGHT_ADDRESS)
+  wire read_mapped = (readback_address <= STALL_OTHER_ADDRESS)
                    | ((readback_address >= PRED_MAP_FIRST) & (readback_address <= PRED_MAP_LAST))
                    | (readback_address == FLAG_MAP_ADDRESS);
   wire read_accepted = read_mapped & ~core_offline;

@@ -609,6 +609,11 @@ module prn_core #(
   );
 
   // DECODE HANDSHAKE
+  wire        ready_flop;
+  wire        stall_other_cause;
+  wire [31:0] stall_free;
+  wire [31:0] stall_other;
+
   prn_decode_ready #(
     .COUNT_BITS(9)
   ) admission (
@@ -620,6 +625,8 @@ module prn_core #(
     .dec_dst_index(dec_dst_index),
     .dec_flag_write(dec_flag_write),
     .dec_ready(dec_ready),
+    .ready_flop(ready_flop),
+    .stall_other_cause(stall_other_cause),
     .rob_flush_valid(rob_flush_valid),
     .recovery_start(recovery_start),
     .recovery_active(recovery_active),
@@ -630,6 +637,17 @@ module prn_core #(
     .in_flight(in_flight),
     .pred_free({1'b0, pred_free}),
     .flag_free({2'b00, flag_free})
+  );
+
+  // STALL COUNTERS
+  prn_stall_counters stalls (
+    .clock(clock),
+    .reset(reset),
+    .dec_valid(dec_valid),
+    .ready_flop(ready_flop),
+    .other_cause(stall_other_cause),
+    .stall_free(stall_free),
+    .stall_other(stall_other)
   );
 
   // READBACK
@@ -650,7 +668,9 @@ module prn_core #(
     .group_head(group_head),
     .group_tail(group_tail),
     .pred_map(pred_map),
-    .flag_map(flag_map)
+    .flag_map(flag_map),
+    .stall_free(stall_free),
+    .stall_other(stall_other)
   );
 
 endmodule

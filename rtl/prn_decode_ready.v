@@ -11,6 +11,8 @@ module prn_decode_ready #(
   input  wire [39:0]           dec_dst_index,
   input  wire [7:0]            dec_flag_write,
   output wire                  dec_ready,
+  output wire                  ready_flop,
+  output reg                   stall_other_cause,
 
   input  wire                  rob_flush_valid,
   input  wire                  recovery_start,
@@ -87,6 +89,7 @@ module prn_decode_ready #(
   reg ready_next;
 
   assign dec_ready = ready_next & ~reset;
+  assign ready_flop = ready_next;
 
   always @(posedge clock) begin
     if (reset) begin
@@ -94,6 +97,14 @@ module prn_decode_ready #(
     end else begin
       ready_next <= ~rob_flush_valid & ~recovery_start & ~recovery_active & groups_covered & pred_covered & flag_covered;
     end
+  end
+
+  // STALL CAUSE
+  // Beside the ready flop: 1 when a flush, a recovery or the group slots alone would clear it, whatever the free
+  // lists. A cycle refused for these and for a short free list too counts as another cause (specification, Stall
+  // counters). Only the counters read it, and only in cycles after one without reset, so it has no reset.
+  always @(posedge clock) begin
+    stall_other_cause <= rob_flush_valid | recovery_start | recovery_active | ~groups_covered;
   end
 
   function [COUNT_BITS-1:0] widen;
