@@ -34,9 +34,42 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
+# The 770 MHz layout of release 1.1 is the start of the functional ECO, so it
+# is built from the RTL as frozen at 5c20bb8, taken from the repository's
+# history. Synthesis runs in a folder where that RTL sits at rtl/, as it did,
+# so the netlist and database equal release 1.1's, source names included.
+# BASE_RTL=checkout builds the same flow from the RTL of the checkout instead,
+# as CI does, since a CI checkout need not hold the history.
+BASE_RTL ?= frozen
+FROZEN_COMMIT = 5c20bb8
+FROZEN_DIR = $(abspath build/frozen-1.1)
+
+ifeq ($(BASE_RTL),frozen)
+$(RESULTS)/1_synth.odb: $(FLOW_SDC)
+	@git rev-parse -q --verify "$(FROZEN_COMMIT)^{commit}" > /dev/null || \
+	  { echo "synth: commit $(FROZEN_COMMIT) is not in this clone; the 1.1 base needs the full history"; exit 1; }
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	ln -s $(abspath flow) $(FROZEN_DIR)/flow
+	ln -s $(abspath constraints) $(FROZEN_DIR)/constraints
+	cd $(FROZEN_DIR) && $(FROZEN_ORFS) clean_synth
+	cd $(FROZEN_DIR) && $(FROZEN_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+else
 $(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_SDC)
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+endif
+FROZEN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(abspath $(WORK_HOME))
+
+# The changed RTL's netlist, files.synth of the release 1.2 bins.
+SYNTH12 = $(WORK_HOME)/results/asap7/narva_prn/synth12/1_2_yosys.v
+.PHONY: synth12
+synth12: $(SYNTH12)
+$(SYNTH12): $(VERILOG_FILES) $(FLOW_SDC)
+	$(ORFS) FLOW_VARIANT=synth12 clean_synth
+	$(ORFS) FLOW_VARIANT=synth12 DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) clean_floorplan
@@ -92,8 +125,51 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_2_route.odb $(FINAL_INPUTS)
 	$(ORFS) clean_finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# FUNCTIONAL ECO: STALL COUNTERS
+# The counters of release 1.2 go into the routed 1.1 base as added cells. The
+# patch (eco/stall_patch.v) is synthesized alone with the flow's cells, its
+# taps are found in the start netlist by logic function, and it is placed
+# beside its taps with every other cell locked, buffered for hold and routed
+# incrementally. The routed patch is then checked for setup, hold, slew and
+# capacitance on its own extraction, in both modes at both corners.
+PATCH_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base12
+PATCH_LOGS = $(WORK_HOME)/logs/asap7/narva_prn/base12
+PATCH_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base12 ECO_FILL=1
+PATCH_INPUTS = eco/stall_patch.v eco/patch_synth.tcl eco/patch_plan.py eco/patch_insert.tcl eco/patch_check.tcl \
+	eco/spef_drop.py eco/route_round.tcl eco/extract.tcl eco/report.tcl scripts/netlist_sim.py $(FLOW_SDC)
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PATCH_LIBERTY = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
+.PHONY: base12
+base12: $(PATCH_RESULTS)/6_final.gds
+
+$(PATCH_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
+	mkdir -p $(PATCH_RESULTS) $(PATCH_LOGS)
+	PATCH_DIR=$(PATCH_RESULTS) PATCH_PERIOD_PS=1298.7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SCRIPTS_DIR=$(FLOW_HOME)/scripts SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  yosys -q -l $(PATCH_LOGS)/patch_synth.log -c eco/patch_synth.tcl
+	$(PYTHON_EXE) eco/patch_plan.py --patch $(PATCH_RESULTS)/patch.v --start $(RESULTS)/6_final.v --changed $(SYNTH12) \
+	  --liberty $(PATCH_LIBERTY) --out $(PATCH_RESULTS)/patch_plan.tcl | tee $(PATCH_LOGS)/patch_plan.log
+	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(PATCH_RESULTS)/start.spef run RUN_SCRIPT=eco/extract.tcl
+	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_insert ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(PATCH_RESULTS)/start.spef \
+	  PATCH_PLAN=$(PATCH_RESULTS)/patch_plan.tcl PATCH_REPORT=$(PATCH_RESULTS)/patch_record.tsv \
+	  ECO_OUTPUT=$(PATCH_RESULTS)/patched.odb run RUN_SCRIPT=eco/patch_insert.tcl
+	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_extract_1 ODB_FILE=$(PATCH_RESULTS)/patched.odb \
+	  SPEF_FILE=$(PATCH_RESULTS)/patched.spef run RUN_SCRIPT=eco/extract.tcl
+	for mode in func shift; do \
+	  $(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_check_$$mode ECO_MODE=$$mode ODB_FILE=$(PATCH_RESULTS)/patched.odb \
+	    SPEF_FILE=$(PATCH_RESULTS)/patched.spef run RUN_SCRIPT=eco/patch_check.tcl || exit 1; \
+	done
+	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_report ECO_MODE=func ODB_FILE=$(PATCH_RESULTS)/patched.odb \
+	  SPEF_FILE=$(PATCH_RESULTS)/patched.spef SDC_OUTPUT=$(PATCH_RESULTS)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	cp $(PATCH_RESULTS)/patched.odb $@
+
+$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
+	$(PATCH_ORFS) do-6_report do-gds
+
 # 800 MHZ REVISION
-# Timing ECO rounds on the final 770 MHz layout, in a flow variant of its own,
+# Timing ECO rounds on the final 770 MHz layout of release 1.2, in a flow variant of its own,
 # with the core clock at 1250 ps. A round of Vt swaps keeps every cell and
 # wire in place. The final report and the GDS are then written as usual.
 ECO800 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250 ECO_SETUP_MARGIN=10 ECO_FILL=1
@@ -101,15 +177,15 @@ ECO800_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco800
 .PHONY: eco800
 eco800: $(ECO800_RESULTS)/6_final.gds
 
-$(ECO800_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+$(ECO800_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
 	mkdir -p $(ECO800_RESULTS)
 	rm -f $(ECO800_RESULTS)/round_1.swaps
-	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_0 ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
-	$(ECO800) RUN_LOG_NAME_STEM=eco800_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_round_1 ECO_MODE=func ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
 	if [ -f $(ECO800_RESULTS)/round_1.swaps ]; then \
-	  $(ECO800) RUN_LOG_NAME_STEM=eco800_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO800_RESULTS)/round_1.swaps \
+	  $(ECO800) RUN_LOG_NAME_STEM=eco800_swaps_1 ODB_FILE=$(PATCH_RESULTS)/6_final.odb SWAP_FILE=$(ECO800_RESULTS)/round_1.swaps \
 	    ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
 	fi
 	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_1 ODB_FILE=$(ECO800_RESULTS)/round_1.odb \
@@ -128,7 +204,7 @@ ECO800_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PE
 .PHONY: eco800-record
 eco800-record: $(ECO800_RESULTS)/6_final.gds
 	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_before RECORD_LABEL=before \
-	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_0.spef
+	  ODB_FILE=$(PATCH_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_0.spef
 	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_after RECORD_LABEL=after \
 	  ODB_FILE=$(ECO800_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_1.spef
 	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco800/eco800_round_1.log
@@ -141,15 +217,15 @@ ECO850_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco850
 .PHONY: eco850
 eco850: $(ECO850_RESULTS)/6_final.gds
 
-$(ECO850_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+$(ECO850_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
 	mkdir -p $(ECO850_RESULTS)
 	rm -f $(ECO850_RESULTS)/round_1.swaps
-	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_0 ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
-	$(ECO850) RUN_LOG_NAME_STEM=eco850_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_round_1 ECO_MODE=func ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
 	if [ -f $(ECO850_RESULTS)/round_1.swaps ]; then \
-	  $(ECO850) RUN_LOG_NAME_STEM=eco850_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO850_RESULTS)/round_1.swaps \
+	  $(ECO850) RUN_LOG_NAME_STEM=eco850_swaps_1 ODB_FILE=$(PATCH_RESULTS)/6_final.odb SWAP_FILE=$(ECO850_RESULTS)/round_1.swaps \
 	    ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
 	fi
 	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_1 ODB_FILE=$(ECO850_RESULTS)/round_1.odb \
@@ -166,9 +242,9 @@ $(ECO850_RESULTS)/6_final.gds: $(ECO850_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 # every setup endpoint in a class, and the hold buffers on failing paths.
 .PHONY: eco850-classes
 eco850-classes: $(ECO850_RESULTS)/6_1_fill.odb
-	ODB_FILE=$(RESULTS)/6_final.odb HOLD_CLASS_FILE=$(ECO850_RESULTS)/hold_classes_0.tsv \
+	ODB_FILE=$(PATCH_RESULTS)/6_final.odb HOLD_CLASS_FILE=$(ECO850_RESULTS)/hold_classes_0.tsv \
 	  openroad -no_init -no_splash -exit scripts/hold_classes.tcl
-	$(ECO850) RUN_LOG_NAME_STEM=eco850_endpoints_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_endpoints_0 ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ENDPOINT_FILE=$(abspath $(ECO850_RESULTS))/endpoints_0.txt \
 	  ENDPOINT_SLACK_MAX=100000 HOLD_CLASS_FILE=$(abspath $(ECO850_RESULTS))/hold_classes_0.tsv \
 	  run RUN_SCRIPT=eco/endpoints.tcl
@@ -181,7 +257,7 @@ ECO850_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PE
 .PHONY: eco850-record
 eco850-record: $(ECO850_RESULTS)/6_final.gds
 	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_before RECORD_LABEL=before \
-	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_0.spef
+	  ODB_FILE=$(PATCH_RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_0.spef
 	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_after RECORD_LABEL=after \
 	  ODB_FILE=$(ECO850_RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_1.spef
 	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco850/eco850_round_1.log
@@ -228,7 +304,7 @@ scan-sim:
 # The keep-out and the SLVT share, read from the GDS. The selftest target
 # shows that the check fails on a small layout that breaks each rule.
 CORE_AREA = $(shell sed -n 's/^export CORE_AREA *?= *//p' flow/config.mk)
-FINAL_GDS ?= $(RESULTS)/6_final.gds
+FINAL_GDS ?= $(PATCH_RESULTS)/6_final.gds
 .PHONY: check-final check-final-selftest
 check-final:
 	$(PYTHON_EXE) scripts/check_final.py $(FINAL_GDS) --top narva_prn --core $(CORE_AREA)
@@ -290,10 +366,10 @@ define handoff_manifest
 	} > $(2)/MANIFEST
 endef
 
-handoff-base: $(RESULTS)/6_final.gds
-	$(call handoff_views,$(RESULTS),$(HANDOFF_DIR)/base)
+handoff-base: $(PATCH_RESULTS)/6_final.gds
+	$(call handoff_views,$(PATCH_RESULTS),$(HANDOFF_DIR)/base,FLOW_VARIANT=base12)
 	$(MAKE) --no-print-directory power-model-base
-	$(call handoff_manifest,$(RESULTS),$(HANDOFF_DIR)/base)
+	$(call handoff_manifest,$(PATCH_RESULTS),$(HANDOFF_DIR)/base)
 
 handoff-eco800: $(ECO800_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
@@ -343,7 +419,8 @@ define check_handoff
 endef
 
 check-handoff-base:
-	$(call check_handoff,$(RESULTS),$(HANDOFF_DIR)/base,$(SIGNOFF_OUT),$(CHECK_HANDOFF_DIR)/base)
+	$(call check_handoff,$(PATCH_RESULTS),$(HANDOFF_DIR)/base,$(SIGNOFF_OUT),$(CHECK_HANDOFF_DIR)/base,\
+	  FLOW_VARIANT=base12)
 
 check-handoff-eco800:
 	$(call check_handoff,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(SIGNOFF_ECO800_OUT),$(CHECK_HANDOFF_DIR)/eco800,\
@@ -358,7 +435,7 @@ check-handoff-selftest:
 	rm -rf build/selftest/handoff
 	mkdir -p build/selftest/handoff
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=check_handoff_selftest \
-	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(abspath $(HANDOFF_DIR))/base/narva_prn.spef CHECK_MODE=func \
+	  ODB_FILE=$(PATCH_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(HANDOFF_DIR))/base/narva_prn.spef CHECK_MODE=func \
 	  CHECK_DIR=$(abspath build/selftest/handoff) run RUN_SCRIPT=scripts/check_liberty_model.tcl
 	$(PYTHON_EXE) tests/cases/shifted_liberty_arc.py $(HANDOFF_DIR)/base/narva_prn_func_slow_late.lib \
 	  build/selftest/handoff/shifted_late.lib --pin $(SELFTEST_PORT) --ps 50
@@ -394,19 +471,36 @@ check-lef-gds-selftest:
 	cat build/selftest/lef-gds/moved.log
 	grep -q "pin $(SELFTEST_PORT): LEF [A-Z0-9]* RECT .* has no GDS pin shape" build/selftest/lef-gds/moved.log
 
+# RELEASE 1.1 BASE CHECK
+# The 1.1 base rebuilt as the ECO's start must equal release 1.1's final
+# netlist and DEF (run release-2). The selftest changes one byte of a copy.
+BASE11_SUMS = eco/base11.sha256
+.PHONY: check-base11 check-base11-selftest
+check-base11:
+	cd $(RESULTS) && sha256sum -c $(abspath $(BASE11_SUMS))
+
+check-base11-selftest:
+	rm -rf build/selftest/base11
+	mkdir -p build/selftest/base11
+	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def build/selftest/base11/
+	printf ' ' >> build/selftest/base11/6_final.def
+	! (cd build/selftest/base11 && sha256sum -c $(abspath $(BASE11_SUMS)))
+
 # SIGN-OFF
 # Rebuilds the three bins from the checkout, then runs every own script on each
 # final layout and the full sign-off of each bin. It fails at the end if a
 # script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
+signoff: $(PATCH_RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-base11 || failed="$$failed check-base11"; \
 	for bin in base eco800 eco850; do \
-	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
+	  results=$(WORK_HOME)/results/asap7/narva_prn/$$([ $$bin = base ] && echo base12 || echo $$bin); \
 	  echo "make signoff: own scripts on the $$bin layout"; \
+	  $(MAKE) --no-print-directory check-floorplan ODB=$$results/6_final.odb || failed="$$failed check-floorplan:$$bin"; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_ODB=$$results/6_final.odb SCAN_SIM_DIR=build/scan-sim/$$bin \
 	    || failed="$$failed scan-sim:$$bin"; \
 	  $(MAKE) --no-print-directory check-final FINAL_GDS=$$results/6_final.gds || failed="$$failed check-final:$$bin"; \
