@@ -2,10 +2,10 @@
 Narva-PRN design review
 =======================
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets, and reported only faults that they could show. A second
-review of the same kind covered the interface rules that settle what the plan
+The plan was checked against the requirements before design work began, in
+independent reviews that worked concrete cases through it, recomputed its
+budgets and reported only faults that could be shown. A second review of the
+same kind covered the interface rules that settle what the plan
 left open (S1 to S5). A third covered the later change that registers the
 flush and checks it in the next cycle (F1 to F8), and a fourth the change
 that delays the internal core reset by two core edges (D1, D2). Each finding below is fixed

@@ -90,6 +90,38 @@ M9 straps from the bumps.
 The thermal sensor's keep-out (see Outline) holds no cell and no wiring on M1
 to M3, and the sensor sits over it.
 
+Release 1.2 changed no pin. ``axi_rdata[14]``, ``[15]``, ``[22]`` and
+``[24]`` to ``[31]``, which release 1.1 tied to 0, now switch, each behind a
+port buffer of its own like every other output, because the stall counters
+use all 32 data bits and ``CONFIG[31:28]`` holds the revision. Only
+``axi_bresp[0]`` and ``axi_rresp[0]`` stay tied.
+
+Registers
+=========
+
+Release 1.2 adds two read-only registers and a revision field (interface
+specification, Registers and Stall counters).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Content
+   * - ``0x000``
+     - ``CONFIG``
+     - [31:28] revision: 1 in release 1.2, 0 in release 1.1
+   * - ``0x014``
+     - ``STALL_FREE``
+     - refused decode cycles for a short free list only, 32 bits, wraps
+   * - ``0x018``
+     - ``STALL_OTHER``
+     - refused decode cycles for a flush, a recovery or the group limit
+
+Software reads ``CONFIG[31:28]`` first: in release 1.1 a read of ``0x014`` or
+``0x018`` is SLVERR with data 0. Both counters are 0 after a core reset and
+keep counting through an AXI reset alone. A write to either is SLVERR.
+
 Clocks
 ======
 
@@ -272,16 +304,23 @@ of the flops is given by the final netlist, not by the RTL.
      - ``scan_out`` against ``scan_in``
    * - 0, 3
      - ``clk_core``
-     - 822
-     - same polarity
+     - 833
+     - inverted
    * - 1, 2, 4, 5, 6
      - ``clk_core``
-     - 823
-     - inverted
+     - 834
+     - same polarity
    * - 7
      - ``clk_axi``
-     - 57
-     - inverted
+     - 68
+     - same polarity
+
+Release 1.2 added 11 flops to each chain: the 77 new core flops of the stall
+counters, the cause flop and the readback register's upper bits to chains 0
+to 6, and the 11 new ``axi_rdata`` flops to chain 7. Each chain's 11 form one
+run in the middle of the chain, so the lengths and the polarities changed
+against release 1.1 (822 or 823, and 57). Test programs must be regenerated
+from the final netlist.
 
 ``scan_en`` and ``test_mode`` are static in functional operation and both high
 in shift. Both clocks run at 100 MHz from the tester in shift, and both resets

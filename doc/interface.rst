@@ -499,9 +499,10 @@ held in t-1, whatever the free lists:
   for flushes above holds ``dec_ready`` at 0: for a valid flush in cycle F,
   t from F+2 to the cycle after the recovery ends, a recovery extended by a
   later flush included;
-* the groups in flight, plus the groups accepted and not yet in cycle 2,
-  plus one, plus one more when a group was accepted in t-1, came to more than
-  64. Here a commit in cycle C leaves the in-flight count from C+1.
+* the group-slot condition failed: the groups in flight, plus the groups
+  accepted before t-1 and not yet in cycle 2, plus one for a group accepted
+  in t-1, plus one, came to more than 64. Here a commit in cycle C leaves the
+  in-flight count from C+1.
 
 It goes to ``STALL_FREE`` otherwise, that is when only a free list
 (predicate or flag) could not cover the need. Here the tags freed by a commit
@@ -652,7 +653,12 @@ and the write bits of the undone slots are cleared.
 R counts the history rows from the youngest group renamed in or before F back
 to G, both included. A group accepted in F-1 is renamed in F+1, and the walk
 reads its row too. The walk therefore reads W rows, where W is R+1 when a
-group was accepted in F-1 and R otherwise. A walk flushed in F runs as follows:
+group was accepted in F-1 and R otherwise. When keep is 1 and k is 7, no slot
+of G is undone, and the walk stops at row G+1: R and W then count the rows
+back to G+1, and row G+1 is read last. A walk that undoes nothing (keep 1,
+k 7, and G the youngest group renamed in or before F+1) reads no row. Its
+recovery ends in F+2, ``rob_commit_ready`` is 1 again in F+3 and
+``dec_ready`` can be 1 again in F+4. A walk flushed in F runs as follows:
 
 .. list-table::
    :header-rows: 1
@@ -714,6 +720,8 @@ A compared flush has one of three outcomes:
 
 For an extending flush that arrives in F2, let n be the number of groups by
 which its group is older than the old target group (0 for the same group).
+Where the extending flush has keep 1 and k 7, its own group G' is not undone,
+and n counts back to G'+1 instead.
 The extended recovery then ends as follows:
 
 .. list-table::

@@ -994,6 +994,91 @@ Vt plan and ECO headroom
   and the decode and reorder buffer inputs), and one round of 104 Vt swaps
   closed them (run eco850-1). The SRAM paths keep 101 ps there.
 
+Stall counters by functional ECO
+================================
+
+Release 1.2 adds ``STALL_FREE``, ``STALL_OTHER`` and the revision field of
+``CONFIG`` (interface specification, Stall counters and Registers). The block
+is not implemented again. The counters go into the routed 770 MHz layout of
+release 1.1 as added cells, so that the layout, its timing and its hand-off
+stay as they were outside the patch, and the 800 and 850 MHz revisions are
+made from the patched base by their own timing rounds.
+
+RTL
+---
+
+The RTL is written the way the patch looks.
+
+* ``prn_stall_counters`` holds both counters and a count enable that the core
+  reset clears, so the last cycle that the reset rule holds (the one that
+  begins at H4) is not counted without reading the reset net.
+* ``prn_decode_ready`` gets one cause flop beside the ready flop, fed from the
+  signals that already decide it (flush, recovery, group slots).
+* ``prn_readback`` keeps its 1.1 register select, and a counter select sits
+  between it and the readback register. The slave's mapped range grows by the
+  two addresses.
+
+Frozen start
+------------
+
+The ECO starts from the 1.1 base, which is built again from the RTL as frozen
+at 5c20bb8. That RTL is taken from the repository's history (``git archive``)
+into a folder where it sits at ``rtl/`` as it did, and synthesis runs there.
+The netlist then equals release 1.1's, source names included, and so does the
+synthesized database, bit for bit (checked against run release-2). We chose
+the history over a revision define, which would move the source lines and
+change the netlist's source names, and over a committed netlist of 400,000
+lines, which the history already holds in a smaller form. The design
+description and ``rtl/`` describe release 1.2 only. The final netlist and DEF
+of the rebuilt base are compared with release-2's checksums
+(``make check-base11``). CI builds its early flow from the checkout's RTL,
+because a CI clone need not hold the history.
+
+Patch
+-----
+
+* The patch (``eco/stall_patch.v``) is a module whose inputs are nets of the
+  1.1 layout and whose outputs replace the D inputs of the readback and read
+  data registers. It is synthesized alone with the flow's cells and Yosys
+  steps. The two incrementers are mapped on their own, so that ``dec_valid``,
+  which arrives at 45% of the period plus the tree's latency, drives only the
+  count enables. With the incrementers merged into the enables, ABC put
+  ``dec_valid`` at the bottom of a 32-bit carry chain, 155 ps short at
+  770 MHz before routing.
+* Each input is found in the 1.1 netlist by its logic function, simulated over
+  4,096 random states of every register and input (``scripts/netlist_sim.py``),
+  or is the QN or D net of a named register. Where several nets carry the
+  function, the one whose driver is nearest to the patch cells that read it is
+  taken. No net of the rename loop, the merge source or the decode inputs is
+  rebuilt. A tapped net gains exactly one pin, a buffer beside the readers
+  where the patch reads it more than once. ``equiv`` proves the whole against
+  the changed RTL's netlist, so a wrong tap fails sign-off.
+* New cells are placed at the mean place of their nets, kept out of the
+  keep-out and the 65% ring around it, and legalized with every other cell
+  locked. The 11 ``axi_rdata`` bits that start switching get a port buffer
+  each, and their tie cells are swept.
+* A new core register hangs on the nearest ungated ``clk_core`` leaf, a slave
+  register on the nearest leaf of the slave's data clock, each leaf taking
+  sinks up to 20 (15 at most in the 1.1 tree).
+* Chains 0 to 6 each take 11 of the 77 new core registers and chain 7 the 11
+  slave registers, spliced in as one run ahead of the chain flop nearest to
+  them.
+* The slave's data clock reaches its registers about 110 ps before
+  ``clk_core`` reaches the readback register at the fast corner, so the
+  counter select, decoded from the read address, misses hold into the
+  readback register. The address taps get a chain of buffers, which serves
+  every bit at once, and any endpoint left over, a scan link between leaves
+  among them, gets buffers at its pin. The resizer's own buffering inserted
+  nothing on this layout (RSZ-0075), so every buffer is placed by
+  ``insert_buffer``.
+* Before routing the result is timed on the start's extraction, with
+  global-route estimates on every net that gained or lost a pin, and routed
+  only with setup and hold met. Every net with a pin on a new cell and every
+  signal net of a cell that abuts one is routed again.
+* After routing it is extracted and checked in both modes at both corners for
+  setup, hold, and Liberty's slew and capacitance limits
+  (``eco/patch_check.tcl``).
+
 Names fixed by the limits
 =========================
 
