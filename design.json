@@ -24,7 +24,8 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

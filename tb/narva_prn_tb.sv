@@ -155,6 +155,11 @@ module narva_prn_tb;
   logic [13:8] sticky_expected;
   logic [13:8] sticky_uncertain;
   logic        recovery_pending;
+  logic [31:0] stall_free_expected;
+  logic [31:0] stall_other_expected;
+  int          stall_reads_checked;
+  int          stall_free_onset_reads;
+  int          stall_other_onset_reads;
 
   prn_model #(
     .NUM_PHYS_PRED (NUM_PHYS_PRED)
@@ -226,7 +231,12 @@ module narva_prn_tb;
     .slverr_in_core_reset (slverr_in_core_reset),
     .sticky_expected      (sticky_expected),
     .sticky_uncertain     (sticky_uncertain),
-    .recovery_pending     (recovery_pending)
+    .recovery_pending     (recovery_pending),
+    .stall_free_expected  (stall_free_expected),
+    .stall_other_expected (stall_other_expected),
+    .stall_reads_checked  (stall_reads_checked),
+    .stall_free_onset_reads (stall_free_onset_reads),
+    .stall_other_onset_reads (stall_other_onset_reads)
   );
 
   // WRITEBACK VISIBILITY
@@ -292,6 +302,7 @@ module narva_prn_tb;
   localparam int SHAPE_SMALL = 5;
   localparam int SHAPE_QUIET = 6;
   localparam int SHAPE_FULL = 7;
+  localparam int SHAPE_FLAG_PLAN = 8;  // two flag writers a group, one in the 64th
 
   // STIMULUS SETTINGS
   bit decode_on = 1'b0;
@@ -309,6 +320,8 @@ module narva_prn_tb;
   int writeback_percent = 50;
   bit writeback_on = 1'b1;
   bit garbage_on = 1'b0;
+  bit link_frozen = 1'b0;             // leave the decode link as it is
+  int flag_plan_count = 0;
 
   // ACCEPTED GROUPS NOT YET DISPATCHED
   int       pending_accept     [QUEUE];
@@ -334,6 +347,11 @@ module narva_prn_tb;
   int         rob_next = 0;
   int         squashed_checkpoint [64];
   int         committed_checkpoint [64];
+
+  // DECODE AND COMMIT HISTORY AT THE PORTS
+  bit         port_refused  [256];
+  bit         port_accepted [256];
+  int         last_commit_cycle = -1;
 
   // FLUSH REQUESTS FROM THE TESTS
   localparam int PICK_YOUNGEST = 0;
@@ -402,6 +420,10 @@ module narva_prn_tb;
     case (shape)
       SHAPE_EMPTY: op_valid = '0;
       SHAPE_FLAG_HEAVY, SHAPE_PRED_HEAVY, SHAPE_FULL: op_valid = 8'hff;
+      SHAPE_FLAG_PLAN: begin
+        op_valid = (flag_plan_count == 63) ? 8'h01 : 8'h03;
+        flag_plan_count++;
+      end
       SHAPE_QUIET: op_valid = 8'($urandom);
       default: for (int s = 0; s < 8; s++) op_valid[s] = chance(90);
     endcase
@@ -435,6 +457,10 @@ module narva_prn_tb;
         end
         SHAPE_FULL: begin
           pred_write = 1'b1;
+          flag_write = 1'b1;
+        end
+        SHAPE_FLAG_PLAN: begin
+          pred_write = 1'b0;
           flag_write = 1'b1;
         end
         default: begin
@@ -581,6 +607,10 @@ module narva_prn_tb;
     flushed = rob_flush_valid && flush_apply;
     dropping = flushed || flushed_before;
     flushed_before = flushed;
+    port_refused[cycle % 256] = dec_valid === 1'b1 && dec_ready === 1'b0;
+    port_accepted[cycle % 256] = accepted;
+    if (rob_commit_valid && rob_commit_ready)
+      last_commit_cycle = cycle;
 
     if (accepted) begin
       int p = pending_next % QUEUE;
@@ -828,7 +858,7 @@ module narva_prn_tb;
       // hold a refused group
       if (group_held && flushed_now && chance(50))
         group_held = 1'b0;
-      if (!group_held) begin
+      if (!group_held && !link_frozen) begin
         if (decode_on && chance(decode_percent)) begin
           new_group();
           group_held = 1'b1;
@@ -986,6 +1016,8 @@ module narva_prn_tb;
   localparam logic [11:0] PRED_FREE = 12'h008;
   localparam logic [11:0] FLAG_FREE = 12'h00c;
   localparam logic [11:0] IN_FLIGHT = 12'h010;
+  localparam logic [11:0] STALL_FREE = 12'h014;
+  localparam logic [11:0] STALL_OTHER = 12'h018;
   localparam logic [11:0] PRED_MAP = 12'h100;
   localparam logic [11:0] FLAG_MAP = 12'h180;
   localparam logic [1:0]  OKAY = 2'b00;
@@ -1049,6 +1081,8 @@ module narva_prn_tb;
     axi_read(PRED_FREE, data, response);
     axi_read(FLAG_FREE, data, response);
     axi_read(IN_FLIGHT, data, response);
+    axi_read(STALL_FREE, data, response);
+    axi_read(STALL_OTHER, data, response);
     for (int i = 0; i < 17; i++)
       axi_read(PRED_MAP + 12'(4 * i), data, response);
     axi_read(FLAG_MAP, data, response);
@@ -1899,7 +1933,7 @@ module narva_prn_tb;
   endtask
 
   task automatic test_axi();
-    logic [11:0] unmapped [7] = '{12'h014, 12'h0fc, 12'h144, 12'h17c, 12'h184, 12'h200, 12'hffc};
+    logic [11:0] unmapped [7] = '{12'h01c, 12'h0fc, 12'h144, 12'h17c, 12'h184, 12'h200, 12'hffc};
     logic [31:0] data;
     logic [1:0] response;
     logic [11:0] address;
@@ -1927,6 +1961,8 @@ module narva_prn_tb;
       axi_write(PRED_MAP + 12'(4 * $urandom_range(0, 16)), $urandom, 4'hf, order, response);
       axi_write(FLAG_MAP, $urandom, 4'hf, order, response);
       axi_write(IN_FLIGHT, $urandom, 4'hf, order, response);
+      axi_write(STALL_FREE, $urandom, 4'hf, order, response);
+      axi_write(STALL_OTHER, $urandom, 4'hf, order, response);
       axi_write(STATUS, 32'h0, 4'hf, order, response);
       if (response !== OKAY)
         bench_fail("STATUS write not answered OKAY");
@@ -2193,6 +2229,307 @@ module narva_prn_tb;
     read_registers();
   endtask
 
+  // STALL COUNTERS
+  // Counts in the steps below are taken from reads before and after each step. The model checks every read
+  // exactly as well.
+  logic [31:0] stall_free_seen;
+  logic [31:0] stall_other_seen;
+
+  task automatic read_stalls(output logic [31:0] free, output logic [31:0] other);
+    logic [1:0] free_response;
+    logic [1:0] other_response;
+    axi_read(STALL_FREE, free, free_response);
+    axi_read(STALL_OTHER, other, other_response);
+    if (free_response !== OKAY || other_response !== OKAY)
+      bench_fail($sformatf("stall counter reads answered %0d and %0d", free_response, other_response));
+  endtask
+
+  task automatic note_stalls();
+    read_stalls(stall_free_seen, stall_other_seen);
+  endtask
+
+  // added counts since note_stalls, -1 for at least one
+  task automatic expect_stalls(input int free_added, input int other_added, input string step_name);
+    logic [31:0] free;
+    logic [31:0] other;
+    int free_delta;
+    int other_delta;
+    read_stalls(free, other);
+    free_delta = int'(free - stall_free_seen);
+    other_delta = int'(other - stall_other_seen);
+    $display("stalls, %s: STALL_FREE +%0d, STALL_OTHER +%0d", step_name, free_delta, other_delta);
+    if ((free_added >= 0 && free_delta != free_added) || (free_added < 0 && free_delta < 1)
+        || (other_added >= 0 && other_delta != other_added) || (other_added < 0 && other_delta < 1))
+      bench_fail($sformatf("%s: STALL_FREE grew by %0d and STALL_OTHER by %0d, expected %0d and %0d", step_name,
+                           free_delta, other_delta, free_added, other_added));
+    stall_free_seen = free;
+    stall_other_seen = other;
+  endtask
+
+  task automatic wait_cycle(input int count);
+    while (cycle < count)
+      step(1);
+    if (cycle != count)
+      bench_fail($sformatf("stall step scheduled for cycle %0d, now %0d", count, cycle));
+  endtask
+
+  // The first cycle from earliest on that begins at a clk_axi rise. A read started at the falling edge three
+  // cycles ahead has its AR handshake at that rise.
+  function automatic int axi_aligned(input int earliest);
+    int aligned = earliest;
+    if ((clk_axi ^ 1'((aligned - 2 - cycle) % 2)) != 1'b0)
+      aligned++;
+    return aligned;
+  endfunction
+
+  function automatic void expect_port(input int refused_from, input int refused_to, input int accepted_at,
+                                      input string step_name);
+    for (int c = refused_from; c <= refused_to; c++)
+      if (!port_refused[c % 256])
+        bench_fail($sformatf("%s: cycle %0d not refused", step_name, c));
+    if (accepted_at >= 0 && !port_accepted[accepted_at % 256])
+      bench_fail($sformatf("%s: no group accepted in cycle %0d", step_name, accepted_at));
+  endfunction
+
+  // Decode is idle up to the flush and presents one group from F+1, so each refused cycle is one of the flush's.
+  task automatic flush_held(input bit walk, input int pick, input int keep, input int slot, input int refused,
+                            input string step_name);
+    int flush_cycle;
+    note_stalls();
+    flush(walk, pick, keep, slot);
+    flush_cycle = cycle + 1;
+    decode_on = 1'b1;
+    step(1);
+    decode_on = 1'b0;
+    if (walk)
+      refused = last_flush_rows + 5;
+    wait_recovery();
+    step(4);
+    expect_port(flush_cycle + 1, flush_cycle + refused, flush_cycle + refused + 1, step_name);
+    expect_stalls(0, refused, step_name);
+  endtask
+
+  // refused cycles wait on 64 groups in flight, or on 64 groups and an empty flag list
+  task automatic fill_groups(input int group_shape);
+    drain();
+    shape = group_shape;
+    flag_plan_count = 0;
+    checkpoint_percent = 0;
+    commit_on = 1'b0;
+    decode_on = 1'b1;
+    step(group_shape == SHAPE_FLAG_PLAN ? 160 : 90);
+    if (rob_count() != 64 || !port_refused[cycle % 256])
+      bench_fail($sformatf("%0d groups in flight, link refused %b, ahead of a stall step", rob_count(),
+                           port_refused[cycle % 256]));
+  endtask
+
+  task automatic release_groups();
+    defaults();
+    drain();
+  endtask
+
+  task automatic test_stalls();
+    logic [31:0] data;
+    logic [1:0] response;
+    int onset;
+    int commit_cycle;
+    int release_cycle;
+    defaults();
+
+    // reset state, and the revision that has the counters
+    axi_read(CONFIG, data, response);
+    if (response !== OKAY || data[31:28] !== 4'd1)
+      bench_fail($sformatf("CONFIG %h, resp %0d: revision is not 1", data, response));
+    note_stalls();
+    if (stall_free_seen !== '0 || stall_other_seen !== '0)
+      bench_fail("stall counters not 0 after reset");
+
+    // restore, walk and invalid flush, with a group held from F+1
+    shape = SHAPE_SMALL;
+    checkpoint_percent = 100;
+    commit_distance = 12;
+    traffic(40);
+    stop_decode();
+    commit_on = 1'b0;
+    flush_held(1'b0, PICK_YOUNGEST, 1, -1, 4, "restore");
+    commit_on = 1'b1;
+    traffic(40);
+    stop_decode();
+    commit_on = 1'b0;
+    flush_held(1'b1, PICK_MIDDLE, 0, -1, 0, "walk");
+    commit_on = 1'b1;
+    traffic(40);
+    stop_decode();
+    commit_on = 1'b0;
+    flush_held(1'b1, PICK_OLDEST, 1, 2, 0, "partial walk");
+
+    // The refused cycle after an invalid flush begins at the AR handshake, so the read leaves it out.
+    note_stalls();
+    onset = axi_aligned(cycle + 5);
+    fork
+      begin
+        wait_cycle(onset - 3);
+        raw_flush(1'b1, (rob_id[(rob_next - 1) % RECORDS] + 9) % 64, 0, 1'b0);
+      end
+      begin
+        wait_cycle(onset - 2);
+        decode_on = 1'b1;
+        step(1);
+        decode_on = 1'b0;
+      end
+      begin
+        wait_cycle(onset - 3);
+        axi_gap = 0;
+        axi_read(STALL_OTHER, data, response);
+        axi_gap = 2;
+        if (data !== stall_other_seen)
+          bench_fail($sformatf("STALL_OTHER read at the start of its count gave %0d, expected %0d", data,
+                               stall_other_seen));
+      end
+    join
+    step(4);
+    expect_port(onset, onset, onset + 1, "invalid flush");
+    expect_stalls(0, 1, "invalid flush");
+    expect_error(8, 6'b0);
+
+    // The predicate list, then the flag list, runs dry. An AXI reset comes while the link waits.
+    for (int list = 0; list < 2; list++) begin
+      drain();
+      shape = list ? SHAPE_FLAG_HEAVY : SHAPE_PRED_HEAVY;
+      checkpoint_percent = 0;
+      commit_on = 1'b0;
+      decode_on = 1'b1;
+      note_stalls();
+      step(40);
+      expect_stalls(-1, 0, list ? "flag list" : "predicate list");
+      fork
+        axi_reset_pulse();
+        begin
+          step(1);
+          writeback_on = 1'b0;
+        end
+      join
+      axi_gap = 0;
+      axi_read(STALL_FREE, data, response);
+      axi_gap = 2;
+      writeback_on = 1'b1;
+      if (response !== OKAY || data < stall_free_seen + 12)
+        bench_fail($sformatf("STALL_FREE %0d (resp %0d) right after an AXI reset, %0d before it", data, response,
+                             stall_free_seen));
+      release_groups();
+    end
+
+    // 64 groups in flight. A commit in C leaves the count from C+1, so C+1 is refused and C+2 takes a group.
+    fill_groups(SHAPE_EMPTY);
+    note_stalls();
+    step(20);
+    expect_stalls(0, -1, "64 groups");
+    raw_commit_mask = 8'hff;
+    raw_commit_request = 1'b1;
+    commit_cycle = cycle + 2;
+    step(6);
+    if (last_commit_cycle != commit_cycle)
+      bench_fail($sformatf("commit in cycle %0d, planned for %0d", last_commit_cycle, commit_cycle));
+    expect_port(commit_cycle + 1, commit_cycle + 1, commit_cycle + 2, "commit at 64 groups");
+
+    // writes to the counters, while one counts and while neither does
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        release_groups();
+        note_stalls();
+      end
+      for (int order = 0; order < 3; order++) begin
+        axi_write(STALL_FREE, $urandom, 4'hf, order, response);
+        if (response !== SLVERR)
+          bench_fail($sformatf("write to STALL_FREE answered %0d", response));
+        axi_write(STALL_OTHER, $urandom, 4'hf, order, response);
+        if (response !== SLVERR)
+          bench_fail($sformatf("write to STALL_OTHER answered %0d", response));
+      end
+    end
+    expect_stalls(0, 0, "counter writes");
+
+    // 64 groups in flight and no free flag tag. The commit in C frees two flag tags, so C+1 counts as another
+    // cause, C+2 and C+3 as a short list, and C+4 takes the held group. The STALL_FREE read begins at C+2.
+    fill_groups(SHAPE_FLAG_PLAN);
+    note_stalls();
+    onset = axi_aligned(cycle + 6);
+    commit_cycle = onset - 2;
+    fork
+      begin
+        wait_cycle(commit_cycle - 2);
+        raw_commit_mask = 8'hff;
+        raw_commit_request = 1'b1;
+      end
+      begin
+        wait_cycle(onset - 3);
+        axi_gap = 0;
+        axi_read(STALL_FREE, data, response);
+        axi_gap = 2;
+        if (data !== stall_free_seen)
+          bench_fail($sformatf("STALL_FREE read at the start of its count gave %0d, expected %0d", data,
+                               stall_free_seen));
+      end
+    join
+    step(6);
+    if (last_commit_cycle != commit_cycle)
+      bench_fail($sformatf("commit in cycle %0d, planned for %0d", last_commit_cycle, commit_cycle));
+    expect_port(commit_cycle + 1, commit_cycle + 3, commit_cycle + 4, "commit at 64 groups and no flag tag");
+    expect_stalls(2, -1, "commit at 64 groups and no flag tag");
+
+    // Core reset with a group held throughout: the cycle that begins at H4 is refused by the reset rule and not
+    // counted, and H5 takes the group.
+    link_frozen = 1'b1;
+    core_reset_pulse();
+    release_cycle = cycle;
+    fork
+      begin
+        wait_cycle(release_cycle + 6);
+        link_frozen = 1'b0;
+        decode_on = 1'b0;
+      end
+      begin
+        axi_gap = 0;
+        read_stalls(stall_free_seen, stall_other_seen);
+        axi_gap = 2;
+      end
+    join
+    expect_port(release_cycle + 5, release_cycle + 5, release_cycle + 6, "core reset");
+    if (stall_free_seen !== '0 || stall_other_seen !== '0)
+      bench_fail($sformatf("stall counters %0d and %0d after a core reset", stall_free_seen, stall_other_seen));
+    defaults();
+    drain();
+
+    // Core reset with a flush in the cycle that begins at H4: H5 is refused and counts as another cause.
+    decode_on = 1'b1;
+    step(1);
+    link_frozen = 1'b1;
+    decode_on = 1'b0;
+    core_reset_pulse();
+    release_cycle = cycle;
+    step(3);
+    raw_flush(1'b1, 0, 0, 1'b0);
+    wait_cycle(release_cycle + 6);
+    link_frozen = 1'b0;
+    step(2);
+    expect_port(release_cycle + 5, release_cycle + 6, release_cycle + 7, "flush at H4");
+    read_stalls(stall_free_seen, stall_other_seen);
+    if (stall_free_seen !== '0 || stall_other_seen !== 32'd1)
+      bench_fail($sformatf("stall counters %0d and %0d after a flush at H4, expected 0 and 1", stall_free_seen,
+                           stall_other_seen));
+    expect_error(8, 6'b0);
+
+    // renaming afterwards
+    defaults();
+    traffic(150);
+    drain();
+    quiesce();
+    read_registers();
+    if (stall_free_onset_reads == 0 || stall_other_onset_reads == 0)
+      bench_fail($sformatf("no counter read began at the first cycle of a count (%0d, %0d)",
+                           stall_free_onset_reads, stall_other_onset_reads));
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     int seed;
@@ -2220,6 +2557,7 @@ module narva_prn_tb;
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
       "reset_both": test_reset_both();
+      "stalls":     test_stalls();
       default:      bench_fail($sformatf("unknown test %s", test_name));
     endcase
     step(10);
@@ -2239,6 +2577,11 @@ module narva_prn_tb;
   task automatic finish();
     $display("groups accepted %0d, dispatched %0d, committed %0d, flushes %0d, register reads checked %0d",
              accepted_count, dispatched_count, committed_count, flush_count, reads_checked);
+    $display("stall cycles expected: STALL_FREE %0d, STALL_OTHER %0d, counter reads checked %0d (%0d and %0d at a first count)",
+             stall_free_expected, stall_other_expected, stall_reads_checked, stall_free_onset_reads,
+             stall_other_onset_reads);
+    if (stall_reads_checked == 0)
+      bench_fail("no stall counter read was checked");
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE latency_cycles %0d", latency_max);
     if (writeback_seen_count > 0)

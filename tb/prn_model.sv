@@ -78,7 +78,12 @@ module prn_model #(
   output int           slverr_in_core_reset,
   output logic [13:8]  sticky_expected,
   output logic [13:8]  sticky_uncertain,
-  output logic         recovery_pending
+  output logic         recovery_pending,
+  output logic [31:0]  stall_free_expected,
+  output logic [31:0]  stall_other_expected,
+  output int           stall_reads_checked,
+  output int           stall_free_onset_reads,
+  output int           stall_other_onset_reads
 );
 
   localparam int NUM_PHYS_FLAG = 128;
@@ -181,6 +186,29 @@ module prn_model #(
   int   walk_low_cycle;
   int   recovery_end_cycle;
   int   restore_low_until;
+
+  // EXACT RECOVERY WINDOW
+  // First and last cycle of the recovery in the RTL's terms (restore F+1 to F+3, walk F+1 to F+W+4, extended as in
+  // Flush during recovery), and the cycle in which the walk reads its last row.
+  int   exact_recovery_first;
+  int   exact_recovery_last;
+  int   exact_last_read;
+  int   exact_commit_low_first;
+  bit   exact_walk;
+  int   exact_target_seq;
+  string exact_flush_text;
+
+  // STALL COUNTERS
+  // The causes are taken at the end of each cycle for the refused cycle after it.
+  bit   stall_causes_valid;
+  bit   stall_cause_other;
+  bit   stall_cause_short;
+  bit   stall_counted_free;
+  bit   stall_counted_other;
+  bit   read_onset_free;
+  bit   read_onset_other;
+  logic [31:0] read_stall_free;
+  logic [31:0] read_stall_other;
 
   // DEC_READY CONDITIONS FOR THE NEXT CYCLE
   bit   next_must_low;
@@ -305,6 +333,17 @@ module prn_model #(
     link_counts = 1'b0;
     next_must_low = 1'b1;
     next_must_high = 1'b0;
+
+    exact_recovery_first = -100;
+    exact_recovery_last = -100;
+    exact_last_read = -100;
+    exact_commit_low_first = -100;
+    exact_walk = 1'b0;
+    stall_free_expected = '0;
+    stall_other_expected = '0;
+    stall_causes_valid = 1'b0;
+    stall_counted_free = 1'b0;
+    stall_counted_other = 1'b0;
   endfunction
 
   function automatic int live_groups();
@@ -602,6 +641,41 @@ module prn_model #(
     commit_history[cycle % HISTORY] = 1'b1;
   endfunction
 
+  // EXACT RECOVERY TIMES
+  // A walk reads its W rows from F+3 and applies each two cycles after its read. An older flush checked during the
+  // recovery reads n more rows, right after the current last row when that is still ahead, and otherwise from F2+2
+  // with the old target row read again.
+  function automatic void start_exact_recovery(input int rows);
+    exact_flush_text = $sformatf("flush in %0d of group %0d slot %0d keep %0d, %0d rows", cycle, rob_flush_group,
+                                 rob_flush_slot, rob_flush_keep, rows);
+    exact_recovery_first = cycle + 1;
+    exact_walk = rob_flush_walk;
+    if (rob_flush_walk) begin
+      exact_last_read = cycle + rows + 2;
+      exact_recovery_last = exact_last_read + 2;
+      exact_commit_low_first = cycle + 1;
+    end else begin
+      exact_last_read = -100;
+      exact_recovery_last = cycle + 3;
+    end
+  endfunction
+
+  function automatic void extend_exact_recovery(input int older_groups);
+    exact_flush_text = $sformatf("%s, extended in %0d to group %0d slot %0d keep %0d, %0d groups older",
+                                 exact_flush_text, cycle, rob_flush_group, rob_flush_slot, rob_flush_keep,
+                                 older_groups);
+    if (!exact_walk) begin
+      exact_last_read = cycle + older_groups + 2;
+      exact_commit_low_first = cycle + 1;
+    end else if (cycle + 2 <= exact_last_read) begin
+      exact_last_read = exact_last_read + older_groups;
+    end else begin
+      exact_last_read = cycle + older_groups + 2;
+    end
+    exact_walk = 1'b1;
+    exact_recovery_last = exact_last_read + 2;
+  endfunction
+
   // FLUSH
   function automatic int oldest_id();
     return (live_groups() > 0) ? record_id[oldest_seq % RECORDS] : next_id;
@@ -634,6 +708,8 @@ module prn_model #(
         return 1'b0;
 
       rows = recovery_youngest_seq - seq + 1;
+      extend_exact_recovery(exact_target_seq - seq);
+      exact_target_seq = seq;
       undo_to(seq, first_slot);
       recovery_target_id = int'(rob_flush_group);
       recovery_target_slot = first_slot;
@@ -658,6 +734,8 @@ module prn_model #(
     end
 
     rows = walk_rows(seq);
+    start_exact_recovery(rows);
+    exact_target_seq = seq;
     recovery_youngest_seq = seq + rows - 1;
     undo_to(seq, first_slot);
     recovery_target_id = int'(rob_flush_group);
@@ -891,6 +969,71 @@ module prn_model #(
                      && groups_counted(COUNT_LAG) + 1 <= GROUP_LIMIT;
   endfunction
 
+  // STALL COUNTS
+  // A refused cycle outside a core reset goes to STALL_OTHER when a flush, a recovery or the group slots held in
+  // the cycle before, and to STALL_FREE otherwise. dec_ready itself is then checked in the RTL's exact terms:
+  // in-flight count from C+1, freed tags from C+3.
+  function automatic void count_stall();
+    bit refused;
+    bit ready_expected;
+    bit free_before = stall_counted_free;
+    bit other_before = stall_counted_other;
+    stall_counted_free = 1'b0;
+    stall_counted_other = 1'b0;
+    if (!stall_causes_valid || cycle == core_release_cycle)
+      return;
+    ready_expected = !(stall_cause_other || stall_cause_short);
+    if (dec_ready !== ready_expected)
+      fail($sformatf("dec_ready %b, expected %b in the exact terms (flush, recovery or group slots %b, short list %b)",
+                     dec_ready, ready_expected, stall_cause_other, stall_cause_short));
+    refused = dec_valid === 1'b1 && dec_ready !== 1'b1;
+    if (!refused)
+      return;
+    if (stall_cause_other) begin
+      stall_other_expected = stall_other_expected + 32'd1;
+      stall_counted_other = 1'b1;
+    end else begin
+      stall_free_expected = stall_free_expected + 32'd1;
+      stall_counted_free = 1'b1;
+    end
+
+    // A count in the cycle that begins at the AR handshake is not in the value read. Note the reads at the first
+    // cycle of a count.
+    if (read_pending && cycle == read_ar_cycle + 1) begin
+      read_onset_free = stall_counted_free && !free_before;
+      read_onset_other = stall_counted_other && !other_before;
+    end
+  endfunction
+
+  function automatic void plan_stall(input bit accepted, input bit flush_any);
+    bit recovery_now;
+    int pred_need;
+    int flag_need;
+    recovery_now = cycle >= exact_recovery_first && cycle <= exact_recovery_last;
+    pred_need = 8;
+    flag_need = 8;
+    if (dec_valid === 1'b1 && !accepted && !flush_any && !recovery_now) begin
+      pred_need = pred_demand();
+      flag_need = flag_demand();
+    end
+    stall_cause_other = flush_any || recovery_now || groups_counted(1) + 1 > GROUP_LIMIT;
+    stall_cause_short = pred_available(3) < pred_need || flag_available(3) < flag_need;
+    stall_causes_valid = 1'b1;
+  endfunction
+
+  // A walk holds rob_commit_ready at 0 up to its last cycle and releases it in the next, unless a flush arrived
+  // in that last cycle.
+  function automatic void check_walk_end();
+    if (!exact_walk || cycle < exact_commit_low_first || cycle > exact_recovery_last + 1)
+      return;
+    if (cycle <= exact_recovery_last && rob_commit_ready !== 1'b0)
+      fail($sformatf("rob_commit_ready high in cycle %0d of a walk that ends in %0d (%s)", cycle,
+                     exact_recovery_last, exact_flush_text));
+    if (cycle == exact_recovery_last + 1 && last_flush_cycle != cycle - 1 && rob_commit_ready !== 1'b1)
+      fail($sformatf("rob_commit_ready low in the cycle after a walk that ends in %0d (%s)", exact_recovery_last,
+                     exact_flush_text));
+  endfunction
+
   // latency qualification
   function automatic void qualify_link(input bit flush_any);
     if (dec_valid !== 1'b1) begin
@@ -918,6 +1061,11 @@ module prn_model #(
     if (word == 0) begin
       value[8:0] = 9'(NUM_PHYS_PRED);
       value[24:16] = 9'(NUM_PHYS_FLAG);
+      value[31:28] = 4'd1;
+    end else if (word == 5) begin
+      value = stall_free_expected;
+    end else if (word == 6) begin
+      value = stall_other_expected;
     end else if (word == 1) begin
       value[13:8] = sticky_expected;
       value[0] = |sticky_expected;
@@ -984,6 +1132,21 @@ module prn_model #(
     end
     if (axi_rresp !== OKAY) begin
       fail($sformatf("read of 0x%03h gave resp %0d", read_address, axi_rresp));
+      return;
+    end
+
+    // The counters are exact for the cycle that begins at the AR handshake.
+    if (word == 5 || word == 6) begin
+      value = (word == 5) ? read_stall_free : read_stall_other;
+      reads_checked = reads_checked + 1;
+      stall_reads_checked = stall_reads_checked + 1;
+      if (axi_rdata !== value)
+        fail($sformatf("read of %s gave %0d, expected %0d (handshake at the end of cycle %0d)",
+                       (word == 5) ? "STALL_FREE" : "STALL_OTHER", axi_rdata, value, read_ar_cycle));
+      else if (word == 5 && read_onset_free)
+        stall_free_onset_reads = stall_free_onset_reads + 1;
+      else if (word == 6 && read_onset_other)
+        stall_other_onset_reads = stall_other_onset_reads + 1;
       return;
     end
 
@@ -1104,6 +1267,10 @@ module prn_model #(
       read_ar_cycle = cycle;
       read_wait = 0;
       read_rise_cycle = -1;
+      read_stall_free = stall_free_expected;
+      read_stall_other = stall_other_expected;
+      read_onset_free = 1'b0;
+      read_onset_other = 1'b0;
     end
     if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
       if (write_address_pending)
@@ -1136,6 +1303,9 @@ module prn_model #(
     committed_count = 0;
     flush_count = 0;
     reads_checked = 0;
+    stall_reads_checked = 0;
+    stall_free_onset_reads = 0;
+    stall_other_onset_reads = 0;
     slverr_in_core_reset = 0;
     report_count = 0;
     verbose = $test$plusargs("verbose");
@@ -1199,7 +1369,10 @@ module prn_model #(
       check_dispatch();
       if (cycle > core_release_cycle)
         check_ready_outputs();
+      check_walk_end();
       update_busy();
+
+      count_stall();
 
       accepted = dec_valid === 1'b1 && dec_ready === 1'b1;
       flush_any = rob_flush_valid === 1'b1;
@@ -1228,6 +1401,7 @@ module prn_model #(
       end
 
       plan_ready(accepted, flush_any);
+      plan_stall(accepted, flush_any);
     end
     core_reset_last = core_reset_now;
 
