@@ -204,7 +204,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/shift.sdc
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
 
-ci: ci-flow check-final-selftest
+ci: ci-flow check-final-selftest formal-stall-wrap formal-stall-wrap-selftest
 	scripts/sim_four_state.sh
 	signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(NUM_CORES)
 	signoff run signoff/narva_prn.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/ci-early -j $(NUM_CORES)
@@ -223,6 +223,26 @@ SCAN_ODB ?= $(RESULTS)/3_place.odb
 .PHONY: scan-sim
 scan-sim:
 	SCAN_ODB=$(SCAN_ODB) scripts/sim_scan_shift.sh
+
+# STALL COUNTER WRAP
+# No bench run reaches 2^32 refused cycles, so the wrap of both counters is proved on the counter module alone,
+# with smtbmc on z3, and the cover task shows it reached. The selftest proves the same rules on a copy of the module
+# that saturates STALL_FREE at 2^32 - 1 instead, and passes only when that proof fails.
+FORMAL_DIR = build/formal
+.PHONY: formal-stall-wrap formal-stall-wrap-selftest
+formal-stall-wrap:
+	mkdir -p $(FORMAL_DIR)
+	sby -f --prefix $(FORMAL_DIR)/stall_wrap tests/formal/stall_wrap.sby prove cover
+	grep -q '^PASS' $(FORMAL_DIR)/stall_wrap_prove/status
+	grep -q '^PASS' $(FORMAL_DIR)/stall_wrap_cover/status
+
+formal-stall-wrap-selftest:
+	mkdir -p $(FORMAL_DIR)/saturating
+	sed "s/stall_free <= stall_free + 32'd1;/stall_free <= stall_free + {31'd0, ~\&stall_free};/" \
+	  rtl/prn_stall_counters.v > $(FORMAL_DIR)/saturating/prn_stall_counters.v
+	! cmp -s rtl/prn_stall_counters.v $(FORMAL_DIR)/saturating/prn_stall_counters.v
+	sby -f --prefix $(FORMAL_DIR)/stall_wrap tests/formal/stall_wrap.sby saturating
+	grep -q '^FAIL' $(FORMAL_DIR)/stall_wrap_saturating/status
 
 # FINAL LAYOUT
 # The keep-out and the SLVT share, read from the GDS. The selftest target
@@ -403,6 +423,7 @@ SIGNOFF_OUT ?= build/signoff/full
 signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory formal-stall-wrap || failed="$$failed formal-stall-wrap"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
 	for bin in base eco800 eco850; do \
 	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
