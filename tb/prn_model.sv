@@ -652,7 +652,7 @@ module prn_model #(
     exact_walk = rob_flush_walk;
     if (rob_flush_walk) begin
       exact_last_read = cycle + rows + 2;
-      exact_recovery_last = exact_last_read + 2;
+      exact_recovery_last = (rows == 0) ? cycle + 2 : exact_last_read + 2;
       exact_commit_low_first = cycle + 1;
     end else begin
       exact_last_read = -100;
@@ -708,8 +708,8 @@ module prn_model #(
         return 1'b0;
 
       rows = recovery_youngest_seq - seq + 1;
-      extend_exact_recovery(exact_target_seq - seq);
-      exact_target_seq = seq;
+      extend_exact_recovery(exact_target_seq - seq - ((rob_flush_keep && rob_flush_slot == 7) ? 1 : 0));
+      exact_target_seq = seq + ((rob_flush_keep && rob_flush_slot == 7) ? 1 : 0);
       undo_to(seq, first_slot);
       recovery_target_id = int'(rob_flush_group);
       recovery_target_slot = first_slot;
@@ -734,8 +734,8 @@ module prn_model #(
     end
 
     rows = walk_rows(seq);
-    start_exact_recovery(rows);
-    exact_target_seq = seq;
+    start_exact_recovery(rows - ((rob_flush_walk && rob_flush_keep && rob_flush_slot == 7) ? 1 : 0));
+    exact_target_seq = seq + ((rob_flush_walk && rob_flush_keep && rob_flush_slot == 7) ? 1 : 0);
     recovery_youngest_seq = seq + rows - 1;
     undo_to(seq, first_slot);
     recovery_target_id = int'(rob_flush_group);
