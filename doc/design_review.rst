@@ -7,8 +7,11 @@ independent reviews that worked concrete cases through it, recomputed its
 budgets and reported only faults that could be shown. A second review of the
 same kind covered the interface rules that settle what the plan
 left open (S1 to S5). A third covered the later change that registers the
-flush and checks it in the next cycle (F1 to F8), and a fourth the change
-that delays the internal core reset by two core edges (D1, D2). Each finding below is fixed
+flush and checks it in the next cycle (F1 to F8), a fourth the change
+that delays the internal core reset by two core edges (D1, D2), and a fifth
+the plan of release 1.2, the stall counters made by a functional ECO (E1 to
+E5). W1 to W4 come from the review of release 1.1, and T1 from the release
+1.2 testbench. Each finding below is fixed
 in the plan, in the interface specification or in the RTL, or was shown not
 to hold on the RTL. The last row (M1) holds the one mutant that the sign-off
 mutant check leaves alive, because no test can see it.
@@ -295,6 +298,115 @@ directed cases for them.
      - next placement run in runs/
      - route-2 and first-pass were built with it; in first-pass sign-off's functional setup misses only at the
        writeback decoder, and shift-mode setup passes
+   * - E1
+     - With 64 groups in flight and no free flag tag, the oldest group
+       commits in C and frees two flag tags. The RTL drops the in-flight
+       count from C+1 and counts freed tags from C+3, so C+2 and C+3 are
+       refused for the free list alone, while a model that takes the commit
+       as late as the ranges allow splits them the other way.
+     - medium
+     - The sum of the two counters is exactly the refused cycles outside a
+       reset, and the split is stated on the RTL's terms (in-flight count
+       from C+1, freed tags from C+3, the flush and recovery cycles), a
+       cycle of both kinds going to ``STALL_OTHER`` (interface
+       specification, Stall counters).
+     - ``+test=stalls``; every counter read in every run
+     - handled: C+1 other, C+2 and C+3 free, C+4 accepted; every run checks
+       every counter read exactly (run bench-12)
+   * - E2
+     - Copying the fan-in cones of the changed registers rebuilds the
+       readback mux on the 136 map nets, and a cause flop copied the same
+       way loads the decode inputs that missed by 46.1 ps at 850 MHz.
+     - high
+     - The patch keeps the 1.1 logic and adds to it: a counter select
+       between the 1.1 D net of each readback register and its D pin, one
+       cause flop fed from nets that already carry its terms, and a tapped
+       net gains exactly one pin. ``equiv`` proves the result against the
+       changed RTL's netlist.
+     - the ECO record (taps, loads, nets rerouted); ``signoff`` equiv
+     - taps and their loads in run stall-eco-1; no map net and no decode
+       input other than ``dec_valid`` (one pin, after its port buffer) is
+       tapped
+   * - E3
+     - Read-data bits 14, 15, 22 and 24 to 31 were 0 in every 1.1 register,
+       so their readback and read data flops were removed and the outputs
+       tied. They return as 11 core flops, 11 slave flops and 11 switching
+       outputs.
+     - medium
+     - Every new flop is counted and named from the changed netlist. The
+       slave's flops hang on its data clock and join chain 7, the 77 core
+       flops join chains 0 to 6 (11 each), a port buffer goes on each output
+       that starts switching, and the outputs leave the constant-output list.
+     - chain check and scan shift simulation on each patched layout;
+       ``signoff`` electrical (port buffers)
+     - 88 new flops, 11 port buffers, 11 tie cells swept (run stall-eco-1)
+   * - E4
+     - The design description and the sign-off configurations name one RTL
+       and one netlist, but the 1.1 start and the 1.2 bins need different
+       ones.
+     - medium
+     - ``rtl/`` and the design description are release 1.2's. The 1.1 base
+       is built from the RTL frozen at 5c20bb8, taken from the repository's
+       history, in a folder where it sits at ``rtl/`` (plan, Stall counters
+       by functional ECO).
+     - ``make check-base11`` (final netlist and DEF against release-2's
+       checksums)
+     - synthesized database equal to release-2's bit for bit; the final
+       netlist and DEF check waits for the release 1.2 run
+   * - E5
+     - Decode holds a valid group through a core reset. In the cycle that
+       begins at H4 the internal reset is low but ``dec_ready`` is still 0
+       by the reset rule, so a count gated by the reset net counts it.
+     - medium
+     - Each count is enabled by a flop that the core reset clears, and the
+       counters never read the reset net for the enable.
+     - ``+test=stalls`` (core reset with a group held throughout)
+     - handled: both counters read 0 after the reset (run bench-12)
+   * - W1
+     - The review text said the plan was reviewed by people with no part in
+       it, which the record cannot show.
+     - low
+     - The text now says what the reviews did.
+     - this document
+     - done
+   * - W2
+     - Run release-2 moved its checkout from cb40fd1 to f4f16d1 and 9cacdbf
+       while it ran.
+     - medium
+     - The release 1.2 run is one clean clone at one commit, unchanged from
+       ``make`` to the recorded runs/signoff.csv.
+     - the release 1.2 run
+     - open: not run yet (README, Status)
+   * - W3
+     - A rerouted net can miss sign-off's data slew, as in run
+       eco850-resize, and repair after routing was never tried.
+     - medium
+     - The patch stage ends with setup, hold, slew and capacitance checked
+       in both modes at both corners on its own extraction
+       (``eco/patch_check.tcl``), and stops the flow on a miss.
+     - ``eco/patch_check.tcl``; ``signoff`` electrical
+     - see run stall-eco-1
+   * - W4
+     - The resizer's buffering inserted nothing on this layout (RSZ-0075).
+     - medium
+     - Every buffer of the patch is placed by the patch script: tap buffers,
+       port buffers, and hold buffers by ``insert_buffer`` at their loads.
+     - the ECO record
+     - 17 tap, 11 port and 150 hold buffers placed (run stall-eco-1)
+   * - T1
+     - A walk that keeps slot 7 of its group G (keep 1) undoes nothing of G.
+       The RTL then stops at row G+1, and a walk that undoes nothing reads
+       no row, while the Walk section said that row G is read last. The walk
+       ends a cycle early (three cycles for a walk that undoes nothing), so
+       ``rob_commit_ready`` and ``dec_ready`` return earlier than stated.
+     - low
+     - The RTL, frozen since release 1.1, meets the Timing bounds there, so
+       the Walk section and Flush during recovery now state the RTL's
+       cycles, and the model follows them.
+     - the bench's exact walk-end check (``+test=walk``, ``+test=restore``,
+       ``+test=random``)
+     - found by the release 1.2 bench, which failed these three runs on the
+       old text; all 12 runs pass on the corrected one (run bench-12)
    * - M1
      - With slot 5's history read enable held at 1, that register file is
        read in every cycle. A history read is used in the next cycle only,

@@ -522,6 +522,76 @@ proc reroute {net} {
   dict set rerouted [$net getName] $net
 }
 dict for {name net} $changed { reroute $net }
+
+# A kept wire that crosses a new cell on M1 to M3 shorts with it, and the
+# router does not take such a wire up by itself (the first routing of this
+# patch stayed at 26 shorts and end-of-line errors on kept wires over new
+# cells, then diverged). Every such net is routed again.
+proc wires_over {insts} {
+  global rerouted
+  set tile 5000
+  set tiles {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
+      for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
+        dict lappend tiles "$tx,$ty" [list $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  set low_layers {M1 M2 M3 V1 V2 V3}
+  set found 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous ""
+    set hit 0
+    while {!$hit && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+          || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+        set previous ""
+        continue
+      }
+      if {$opcode == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        continue
+      }
+      set layer [$decoder getLayer]
+      if {$layer eq "NULL" || [lsearch -exact $low_layers [$layer getName]] < 0} {
+        set previous $point
+        continue
+      }
+      lassign $point x y
+      if {$previous eq ""} { set previous $point }
+      lassign $previous px py
+      set sx1 [expr {min($x, $px) - 40}]; set sx2 [expr {max($x, $px) + 40}]
+      set sy1 [expr {min($y, $py) - 40}]; set sy2 [expr {max($y, $py) + 40}]
+      for {set tx [expr {$sx1 / $tile}]} {!$hit && $tx <= $sx2 / $tile} {incr tx} {
+        for {set ty [expr {$sy1 / $tile}]} {!$hit && $ty <= $sy2 / $tile} {incr ty} {
+          if {![dict exists $tiles "$tx,$ty"]} continue
+          foreach box [dict get $tiles "$tx,$ty"] {
+            lassign $box x1 y1 x2 y2
+            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { set hit 1; break }
+          }
+        }
+      }
+      set previous $point
+    }
+    odb::delete_dbWireDecoder $decoder
+    if {$hit} {
+      reroute $net
+      incr found
+    }
+  }
+  return $found
+}
+set crossing [wires_over [dict values $new_insts]]
+puts "patch nets: $crossing kept wires cross a new cell on M1 to M3 and are routed again"
 foreach name [dict keys $affected] {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [dict exists $new_insts [raw_name $name]]} continue
@@ -701,6 +771,8 @@ for {set round 1} {$round <= 4} {incr round} {
       }
     }
   }
+  set crossing [wires_over [lmap name $inserted {$block findInst $name}]]
+  puts "patch hold round $round: $crossing more kept wires cross a new buffer"
   global_route -end_incremental
   time_patch
 }

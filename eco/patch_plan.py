@@ -36,7 +36,6 @@ TAPS = {
     "rob_flush_valid": ("target", 'P("rob_flush_valid")', READY_NEXT),
     "recovery_start": ("target", RECOVERY_START, READY_NEXT),
     "recovery_active": ("target", RECOVERY_ACTIVE, READY_NEXT),
-    "accepted": ("target", f'P("dec_valid") & Q("{READY_NEXT}") & ~{CORE_RESET}', READY_NEXT),
     "ready_next_n": ("qn", READY_NEXT),
     "input_valid_n": ("qn", "core.prepare.input_valid$_SDFF_PP0_"),
     "prepare_valid_n": ("qn", "core.prepare.prepare_valid$_SDFF_PP0_"),

@@ -10,7 +10,6 @@ module narva_prn_stall_patch (
   input  wire        rob_flush_valid,
   input  wire        recovery_start,
   input  wire        recovery_active,
-  input  wire        accepted,               // dec_valid & dec_ready
   input  wire [6:0]  in_flight_n,
   input  wire        input_valid_n,
   input  wire        prepare_valid_n,
@@ -37,6 +36,8 @@ module narva_prn_stall_patch (
   wire       counter_read = (readback_address == 10'h005) | (readback_address == 10'h006);
 
   // STALL CAUSE
+  // The accepted group is rebuilt from the taps that the counters need anyway, so the decode input gains one pin.
+  wire       accepted = dec_valid & ~ready_next_n & ~core_reset;
   wire [6:0] groups_claimed = ~in_flight_n + {6'd0, ~input_valid_n} + {6'd0, ~prepare_valid_n};
   wire       groups_covered = accepted ? groups_claimed < 7'd63 : groups_claimed < 7'd64;
 
