@@ -341,7 +341,6 @@ proc chain_flops {chain} {
   }
   return $flops
 }
-set scan_enable_of {}
 set core_new {}
 set data_new {}
 foreach inst $new_flops {
@@ -396,7 +395,16 @@ dict for {chain members} $share {
   dict set rewired [raw_name [$next_flop getName]] 1
   set si [$next_flop findITerm SI]
   set previous [$si getNet]
-  set scan_enable [[$next_flop findITerm SE] getNet]
+  # The chain's scan enable net takes one buffer for the run, beside it,
+  # since eleven more pins on it broke the slew limit (383.5 ps against 320
+  # after the first routing of the patch).
+  set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_patch_scan_enable_$chain]
+  set scan_enable [odb::dbNet_create $block stall_patch_scan_enable_$chain]
+  [$enable_buffer findITerm A] connect [[$next_flop findITerm SE] getNet]
+  [$enable_buffer findITerm Y] connect $scan_enable
+  $enable_buffer setLocation $x $y
+  $enable_buffer setPlacementStatus PLACED
+  dict set new_insts [$enable_buffer getName] $enable_buffer
   lassign [center $next_flop] x y
   set order {}
   set left $members

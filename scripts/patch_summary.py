@@ -28,13 +28,15 @@ def main():
             kinds["port buffers"] += 1
         elif name.startswith("stall_patch_tap_"):
             kinds["tap buffers"] += 1
+        elif name.startswith("stall_patch_scan_enable_"):
+            kinds["scan enable buffers"] += 1
         else:
             kinds["logic"] += 1
     kinds["hold buffers"] = len(rows["hold"])
     print("Cells added")
-    for kind in ("registers", "logic", "tap buffers", "port buffers", "hold buffers"):
-        print(f"  {kind:14s} {kinds[kind]:5d}")
-    print(f"  {'total':14s} {sum(kinds.values()):5d}")
+    for kind in ("registers", "logic", "tap buffers", "port buffers", "scan enable buffers", "hold buffers"):
+        print(f"  {kind:20s} {kinds[kind]:5d}")
+    print(f"  {'total':20s} {sum(kinds.values()):5d}")
     print(f"Cells removed: {len(rows['swept'])} tie cells ({', '.join(name for name, in rows['swept'])})")
 
     print("\nTaps (layout net, pins before and after the patch, patch cells behind the new pin)")
