@@ -184,7 +184,7 @@ dict for {port net} $tap_net {
     continue
   }
   set buffer [odb::dbInst_create $block $tap_buffer stall_patch_tap_[flat_name $port]]
-  set local [odb::dbNet_create $block stall_patch_tap_[flat_name $port]]
+  set local [odb::dbNet_create $block stall_patch_tap_[flat_name $port]_net]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $local
   set x 0
@@ -198,7 +198,7 @@ dict for {port net} $tap_net {
 set created 0
 dict for {net cells} $net_cells {
   if {[dict exists $net_of $net]} continue
-  dict set net_of $net [odb::dbNet_create $block stall_patch_[flat_name [string trim $net _]]]
+  dict set net_of $net [odb::dbNet_create $block stall_patch_net_[flat_name [string trim $net _]]]
   incr created
 }
 
@@ -399,7 +399,7 @@ dict for {chain members} $share {
   # since eleven more pins on it broke the slew limit (383.5 ps against 320
   # after the first routing of the patch).
   set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_patch_scan_enable_$chain]
-  set scan_enable [odb::dbNet_create $block stall_patch_scan_enable_$chain]
+  set scan_enable [odb::dbNet_create $block stall_patch_scan_enable_${chain}_net]
   [$enable_buffer findITerm A] connect [[$next_flop findITerm SE] getNet]
   [$enable_buffer findITerm Y] connect $scan_enable
   $enable_buffer setLocation $x $y
@@ -692,7 +692,7 @@ set address_taps [lsearch -all -inline -glob [dict keys $net_of] readback_addres
 # insert_buffer appends a number to the names it is given.
 proc name_buffer {inst name} {
   $inst rename $name
-  [[$inst findITerm Y] getNet] rename $name
+  [[$inst findITerm Y] getNet] rename ${name}_net
 }
 for {set round 1} {$round <= 4} {incr round} {
   set violators [hold_violators $hold_margin]
