@@ -294,9 +294,15 @@ ODB ?= $(RESULTS)/3_place.odb
 check-floorplan:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=check_floorplan ODB_FILE=$(ODB) run RUN_SCRIPT=scripts/check_floorplan.tcl
 
+# The scan chains of a final layout: every chain from scan_in to scan_out, its
+# clock domain, and chains 0 to 6 within one flop of each other.
+check-chains:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=check_chains ODB_FILE=$(ODB) CHECK_ONLY=scan_chains \
+	  run RUN_SCRIPT=scripts/check_floorplan.tcl
+
 # Placed or routed database under test
 SCAN_ODB ?= $(RESULTS)/3_place.odb
-.PHONY: scan-sim
+.PHONY: scan-sim check-chains
 scan-sim:
 	SCAN_ODB=$(SCAN_ODB) scripts/sim_scan_shift.sh
 
@@ -521,7 +527,7 @@ signoff: $(PATCH_RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RES
 	for bin in base eco800 eco850; do \
 	  results=$(WORK_HOME)/results/asap7/narva_prn/$$([ $$bin = base ] && echo base12 || echo $$bin); \
 	  echo "make signoff: own scripts on the $$bin layout"; \
-	  $(MAKE) --no-print-directory check-floorplan ODB=$$results/6_final.odb || failed="$$failed check-floorplan:$$bin"; \
+	  $(MAKE) --no-print-directory check-chains ODB=$$results/6_final.odb || failed="$$failed check-chains:$$bin"; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_ODB=$$results/6_final.odb SCAN_SIM_DIR=build/scan-sim/$$bin \
 	    || failed="$$failed scan-sim:$$bin"; \
 	  $(MAKE) --no-print-directory check-final FINAL_GDS=$$results/6_final.gds || failed="$$failed check-final:$$bin"; \

@@ -259,3 +259,53 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - SIGNOFF PASS on base, eco800 and eco850; models within 8.6 ps; LEF equals GDS
      - `release-2 <release-2.rst>`_
+   * - bench-12
+     - 869b38a
+     - bench, coverage and mutants on the release 1.2 RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 runs pass; coverage 100% / 100%; mutants 29 of 30 (M1); the walk case of row T1 found on the way
+     - `stall-eco <stall-eco.rst>`_
+   * - stall-eco-1
+     - 7589c6e (patch files as in 9f67905 but the kept-wire rule)
+     - functional ECO, detailed routing stopped
+     - +16.9 (before routing)
+     - 0
+     - +2.3 (before routing)
+     - 0
+     - 26 violations at iteration 12 to 16, then 1,491 at iteration 37; stopped
+     - kept wires over new cells: routed again from stall-eco-2 on
+     - `stall-eco <stall-eco.rst>`_
+   * - stall-eco-2
+     - 9f67905
+     - functional ECO routed and checked
+     - +17.3 (flow extraction)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router violations
+     - patch check FAIL: 76 scan-enable pins over the slew limit (383.5 ps); one scan enable buffer a chain run since
+     - `stall-eco <stall-eco.rst>`_
+   * - stall-eco-3
+     - b1aab07 (nets renamed as in dc72e18)
+     - 770 MHz base of release 1.2 to GDS, signed off
+     - +17.7 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - SIGNOFF PASS; 976 added, 0 moved, 1,776 nets rerouted
+     - `stall-eco <stall-eco.rst>`_
+   * - eco800-12, eco850-12
+     - dc72e18
+     - 800 and 850 MHz revisions from stall-eco-3, signed off
+     - +12.4 at 1.25 ns, +17.0 at 1.176 ns (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - SIGNOFF PASS on both; 31 and 107 Vt swaps, 0 moved
+     - `stall-eco <stall-eco.rst>`_

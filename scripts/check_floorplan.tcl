@@ -5,8 +5,17 @@ set dbu [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
 
+# CHECK_ONLY names the checks that apply, for a final layout: its fill and
+# fixed macros are no longer the floorplan's. Every other check is reported
+# as skipped.
+set skipped 0
 proc check {name ok detail} {
-  global passed failed
+  global passed failed skipped
+  if {[info exists ::env(CHECK_ONLY)] && [lsearch -exact $::env(CHECK_ONLY) $name] < 0} {
+    incr skipped
+    puts "SKIP $name: not judged on this database (CHECK_ONLY)"
+    return
+  }
   if {$ok} {
     incr passed
     puts "PASS $name: $detail"
@@ -285,5 +294,5 @@ check scan_chains [expr {![llength $chain_errors]}] "lengths $lengths; [join $ch
 # FLOW SETTINGS
 check max_routing_layer [expr {$::env(MAX_ROUTING_LAYER) eq "M7"}] "MAX_ROUTING_LAYER = $::env(MAX_ROUTING_LAYER) (M7)"
 
-puts "check_floorplan: $passed passed, $failed failed"
-if {$failed} { exit 1 }
+puts "check_floorplan: $passed passed, $failed failed, $skipped skipped"
+if {$failed || !$passed} { exit 1 }

@@ -16,6 +16,15 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# HIGHLIGHT
+# PICTURE_HIGHLIGHT names instance patterns to mark, such as the cells of a
+# functional ECO.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+
 # A window that has never been shown has no size, so the area is given.
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]

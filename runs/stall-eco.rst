@@ -1,0 +1,149 @@
+stall-eco: the decode stall counters by functional ECO
+======================================================
+
+Release 1.2 adds ``STALL_FREE``, ``STALL_OTHER`` and ``CONFIG[31:28]`` to the routed 770 MHz base of release 1.1
+as added cells (Makefile section FUNCTIONAL ECO, ``eco/stall_patch.v``, ``eco/patch_insert.tcl``), and rebuilds the
+800 and 850 MHz revisions from the patched base with the same round script as release 1.1. The runs below are
+development runs in one build folder that started from a copy of release-2's 1.1 base, at commits b1aab07 (patch)
+and dc72e18 (rounds and sign-off); the release run from a clean clone at one commit has not been made (README,
+Status).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Start
+     - Added / removed / resized / moved (bound 1,851)
+     - Nets rerouted
+     - Setup before / after, func (ps)
+     - Hold after, func FF (ps)
+     - Shift hold after, FF (ps)
+     - SLVT share
+     - Equivalence
+     - Verdict
+   * - 770 MHz base (stall-eco-3)
+     - release-2's 1.1 base
+     - 976 / 11 / 0 / 0
+     - 1,776
+     - +16.9 / +17.7 (SS)
+     - +1.4 (bank 6 ``wd_in[8]``, +2.25 in release 1.1)
+     - +1.4
+     - 0.4% (267 of 62,695)
+     - ``equiv`` 6 of 6 against the changed RTL's netlist
+     - SIGNOFF PASS (build/signoff/full)
+   * - 800 MHz (eco800-12)
+     - stall-eco-3
+     - 31 Vt swaps, 0 added, 0 moved
+     - 0
+     - -31.0 / +11.2 (round), +12.4 (sign-off)
+     - +1.4 (sign-off)
+     - +1.4
+     - 0.5% (298)
+     - ``equiv`` against the changed RTL's netlist
+     - SIGNOFF PASS (build/signoff/eco800)
+   * - 850 MHz (eco850-12)
+     - stall-eco-3
+     - 107 Vt swaps, 0 added, 0 moved
+     - 0
+     - -105.0 / +10.1 (round), +17.0 (sign-off)
+     - +1.4 (sign-off)
+     - +1.4
+     - 0.6% (374)
+     - ``equiv`` against the changed RTL's netlist
+     - SIGNOFF PASS (build/signoff/eco850)
+
+Setup and hold of the base are sign-off's (SS and FF, 5% OCV, its own extraction); the "before" figure is the 1.1
+base. The rounds' figures are on the flow's extraction (``eco/extract.tcl``). The base drew 104.0 mW on the
+sustained workload at TT, with 2.31% (VDD) and 2.10% (VSS) of static drop, data slew 308.1 ps (unchanged, a 1.1
+scan enable pin), clock-pin slew 45.2 ps at TT (39.5 ps in release 1.1, now at a new counter flop on a leaf 40 um
+from its driver) and port-register skew 28.3 ps. Own scripts on the three layouts: the chain check (lengths 833 834
+834 833 834 834 834 68), the scan shift simulation of every chain and the final-layout check passed.
+
+Plan
+----
+
+* RTL difference: ``prn_stall_counters`` (two 32-bit counters and a count enable), one cause flop in
+  ``prn_decode_ready``, a counter select between ``prn_readback``'s 1.1 register select and the readback register,
+  ``CONFIG[31:28]`` = 1, and the slave's mapped range up to word 6.
+* New flops, 88, named as in the changed RTL's netlist: ``core.stalls.stall_free[31:0]``,
+  ``core.stalls.stall_other[31:0]``, ``core.stalls.counting``, ``core.admission.stall_other_cause``, and bits 14,
+  15, 22 and 24 to 31 of ``core.readback.readback_data`` and of ``axi_slave.axi_rdata``, which 1.1 tied to 0.
+* Taps: each patch input is a 1.1 net found by its logic function over 4,096 random states, or the QN or D net of a
+  named register; a tapped net gains exactly one pin. Taps of run stall-eco-3 (pins on the net before and after):
+  ``dec_valid`` net561 6 to 7, ``rob_flush_valid`` net581 5 to 6, the internal core reset net8995 4 to 5,
+  ``recovery_start`` net7735 29 to 30, ``recovery_active`` net8115 7 to 8, dec_ready's flop QN 3 to 4, the seven
+  ``in_flight`` QNs, ``input_valid`` and ``prepare_valid`` QNs (one pin each), the ten read address QNs, ``ar_held``,
+  the slave reset and the slave's not-accepting net (one pin each), and the 21 readback and 21 read data QNs. The 1.1
+  D nets of the 21 readback and 21 read data registers and of ``axi_rresp[1]`` keep their pin count: the D pin moves
+  to the patch, which reads the old net. No map net and no net of the rename loop is tapped.
+* Place: new cells at the mean place of their nets, out of the keep-out and its ring, then legalized with every
+  other cell locked: counters at x 12 to 20 um, y 97 to 104 um, the readback and read data flops beside their 1.1
+  neighbours at the west edge, the cause flop at (79.1, 97.9). Mean move from target 4.3 um, largest 7.7 um.
+* Clock: 77 core flops on nine ungated ``clk_core`` leaves (13 to 18, 26 to 28, 30), the 11 slave flops on two
+  leaves of the data clock, at most 20 sinks a leaf; the farthest new sink is 46.7 um from its leaf driver. Skew
+  at sign-off: 47.0 ps over the tree, port-register skew 28.3 ps (limit 64.9).
+* Scan: 11 new flops in one run in each chain, chains 0 to 6 from 822 or 823 to 833 or 834, chain 7 from 57 to 68;
+  one scan enable buffer drives each run.
+* Estimate before the run: about 600 patch cells, up to 100 hold buffers, no cell moved. The run added 976: 88
+  registers, 698 gates, 20 tap buffers, 11 port buffers, 8 scan enable buffers and 151 hold buffers; 11 tie cells
+  were swept.
+
+Worst paths through the new logic
+---------------------------------
+
+On the flow's extraction of each final layout (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - 770 MHz setup / hold
+     - 800 MHz setup
+     - 850 MHz setup
+   * - counters (from ``dec_valid``)
+     - +152.1 / +59.4
+     - +125.4
+     - +84.7
+   * - cause flop
+     - +312.1 / +44.7
+     - +290.2
+     - +256.9
+   * - readback register
+     - +549.2 / +33.2
+     - +500.5
+     - +426.5
+   * - read data registers
+     - +807.1 / +28.2
+     - +758.4
+     - +684.4
+
+The revisions' rounds swapped cells on the same prepare-stage paths as in release 1.1
+(``core.prepare.prepare_map_select``); no new path needed a swap.
+
+What was tried and failed
+-------------------------
+
+* The first patch synthesis mapped each counter's increment together with its enable. ABC put ``dec_valid``, which
+  arrives at 45% of the period after the tree's latency, at the bottom of a 32-bit carry chain of OR5 cells:
+  -154.7 ps at ``stall_free[31]`` before routing. The incrementers are now mapped on their own, and the patch met
+  setup with the base's own worst path (+16.9 ps).
+* A stale merged-Liberty cache of Yosys in /tmp, left by an aborted patch synthesis, made ABC crash (``ABC failed
+  with status B``). Removing the cache file cured it; a clean machine has no such file.
+* Hold: 47 endpoints missed by up to 61.8 ps before repair. The slave's data clock reaches its registers about
+  110 ps before ``clk_core`` reaches the readback register at FF, so the counter select, decoded from the read
+  address, was too fast; and scan links between leaves missed by up to 19.9 ps. Buffer chains on the ten address
+  taps and buffers at the remaining pins (three rounds, 151 buffers) gave +2.3 ps before routing. Each buffer was
+  counted at 8 ps; the routed margins (+28 to +59 ps on the new endpoints) show that this over-buffers.
+* Run stall-eco-1 routed with the kept wires that cross new cells left in place: 26 violations from iteration 12
+  to 16 (shorts and end-of-line errors on M2 between kept wires and new cells, in a diagnostic report at
+  iteration 14), then up to 1,491 by iteration 37, when it was stopped. Every kept net whose M1 to M3 wiring
+  crosses a new cell is now routed again (386 nets).
+* Run stall-eco-2 routed clean in 24.0 min and met setup and hold on its own extraction, but the patch check failed
+  on slew: eleven new SE pins on each chain's scan enable net gave 76 pins up to 383.5 ps against 320. Each run
+  now has a scan enable buffer; run stall-eco-3 routed clean in 21.0 min and passed the patch check in both modes
+  at both corners (0 slew and 0 capacitance violations).
+* In stall-eco-3 the output nets of 89 added buffers had been given their cells' names, which stopped Yosys
+  reading the final netlist in sign-off's equiv and frozen. A one-off odb script, not committed, renamed them in
+  that database, and the final report and GDS were written again; the patch script now names them apart. Repair of slew after routing, asked
+  for by the review of release 1.1, was not needed on these layouts and is not scripted: the patch check stops the
+  flow on a miss instead.

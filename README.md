@@ -14,11 +14,35 @@ The final base layout of run release-1: the checkpoint SRAMs on the west edge, t
 edge and the sensor keep-out (dark square) north-east of centre. The ECO revisions keep every cell and wire of it in
 place.
 
-**Release 1.1: all three bins are signed off.** One `make signoff` on a build from a clean checkout gave SIGNOFF PASS
-for the 770 MHz base, the 800 MHz revision and the 850 MHz revision, and every own script passed on the three final
-layouts (run release-2, below).
+**Release 1.2 (decode stall counters by functional ECO): all three bins gave SIGNOFF PASS on a development build;
+the release run from a clean clone at one commit is still to be made.** The counters went into the routed 1.1 base as 976 added cells
+with no cell moved, and the 800 and 850 MHz revisions were rebuilt from the patched base (runs stall-eco-3,
+eco800-12 and eco850-12, runs/stall-eco.rst). Release 1.1 stays signed off as below, from run release-2.
 
-## Targets and results
+![The 770 MHz base of release 1.2 with the added cells marked, run stall-eco-3](runs/stall-eco-base.png)
+
+## Release 1.2
+
+The figures come from a development build at commit dc72e18: its 1.1 base is a copy of release-2's, the patch was
+made by `make base12` (run stall-eco-3, started at b1aab07 with the same patch files), the revisions by `make eco800
+eco850`, and sign-off ran `signoff run signoff/narva_prn.toml -D variant=...` at dc72e18. They are not from one
+clean clone at one commit, and runs/signoff.csv still holds release-2's rows.
+
+| Target | Specification | 770 MHz base | 800 MHz revision | 850 MHz revision |
+|---|---|---|---|---|
+| Function | STALL_FREE, STALL_OTHER, CONFIG[31:28] = 1 | bench 12 runs, coverage 100% / 100%, mutants 29 of 30 (M1) | same netlist | same netlist |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, SS | 1.2987 / 1.25 / 1.176 ns | +17.7 ps | +12.4 ps | +17.0 ps |
+| Hold, FF | 8 ps uncertainty, at or above 0 | +1.4 ps (bank 6 `wd_in[8]`) | +1.4 ps | +1.4 ps |
+| ECO | at most 1,851 cells moved | 976 added, 11 removed, 0 resized, 0 moved, 1,776 nets rerouted | 31 Vt swaps, 0 moved | 107 Vt swaps, 0 moved |
+| Equivalence | against the changed RTL's netlist | `equiv` 6 of 6 | `equiv` passed | `equiv` passed |
+| Scan chains | chains 0 to 6 within one flop | 833 834 834 833 834 834 834, chain 7 68 | same | same |
+| SLVT share | at most 28% | 0.4% | 0.5% | 0.6% |
+| Static IR drop | at most 3% per rail | VDD 2.31%, VSS 2.10% | VDD 2.36%, VSS 2.14% | VDD 2.44%, VSS 2.22% |
+| Power, workload at TT | | 104.0 mW | 106.6 mW | 111.0 mW |
+| Clock-pin slew, TT | at most 60 ps | 45.2 ps | 45.2 ps | 45.2 ps |
+
+## Release 1.1
 
 All figures come from run release-2 unless a cell names another run. It cloned the repository at commit cb40fd1 into
 an empty build folder and ran `make final`. The checkout was brought to commit f4f16d1 while detailed routing ran,
@@ -53,55 +77,54 @@ The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is
 
 ## Status
 
-Closed:
-- the specification (doc/interface.rst, doc/plan.rst), the integration notes (doc/integration.rst) and the design
-  review table;
-- the RTL at full size, frozen at 5c20bb8, with the reference model and the self-checking testbench (11 runs), which
-  is now locked as released;
-- the layout of the three bins to GDS and their sign-off from one `make signoff` (run release-2), with the own
-  scripts on each final layout: four-state simulation, scan shift through every chain, the floorplan check and the
-  final-layout check (keep-out and SLVT share), each seen to fail on a bad input;
-- the 850 MHz revision: the base timed at 1.176 ns and its failing endpoints put in classes before the first round,
-  then one round of 104 Vt swaps (runs eco850-classes and eco850-1); none of the 670 hold buffers on flop outputs
-  ahead of logic lies on a failing path;
-- the ECO round routes a resize or buffer round only when setup is met before routing (seen to stop once);
-- the power grid (two VDD straps to each VSS strap on M8 and M9, run grid-2) and hold buffering (chains reordered
-  by clock leaf, SRAM clocks one tree level higher, run hold-1);
-- the hand-off views of the three bins (`make handoff`), the Liberty model check (worst port 8.6 ps against 15) and
-  the abstract LEF compared with the GDS (`make check-handoff`, runs lef-gds-1 and release-2); the as-built outline
-  and keep-out in the integration notes;
-- CI (`.ci/run`) passed in a clean clone at 34b7437.
+Closed in release 1.2 (development build, see above):
+- the specification of the counters and the revision field (interface specification, Stall counters, Registers,
+  Read values, Core reset), written before the RTL; the Walk section now states the RTL's cycles for a walk that
+  keeps slot 7 of its group, which the new bench found (doc/design_review.rst, row T1);
+- the RTL (`prn_stall_counters`, the cause flop, the counter select, the mapped range), the model and bench (12
+  runs, a new `+test=stalls`, every counter read checked exactly in every run), coverage 100% of lines and branches,
+  mutants 29 of 30 with M1 the only survivor, and the counters' wrap at 2^32 proved on the counter module
+  (`make formal-stall-wrap`, seen to fail on a saturating copy);
+- the functional ECO on the routed 1.1 base (`make base12`): patch synthesized alone, taps found by logic function,
+  one pin per tapped net, 976 cells added and none moved, hold buffered and checked after routing for setup, hold,
+  slew and capacitance in both modes at both corners; `equiv` proves the patched layout against the changed RTL's
+  netlist, and `frozen` holds ports, pins, outline, clock tree and placement with the added sinks and swept ties
+  listed;
+- the 800 and 850 MHz revisions rebuilt from the patched base by the release 1.1 round script;
+- the review findings E1 to E5 and W1, W3 and W4 (doc/design_review.rst); the plan (Stall counters by functional
+  ECO) and the integration notes (Registers, Pins, Scan) describe the change;
+- the 1.1 base is built from the RTL frozen at 5c20bb8, taken from the repository's history; its synthesized
+  database equals release-2's bit for bit.
 
 Open:
-- the resize and buffer path of the ECO round is still not used by a released bin, since each revision needed only
-  Vt swaps. On the released layout at 1.176 ns it routed clean (59 resized, 22 moved) but failed sign-off's data
-  slew limit on 16 scan-enable pins of a net that it rerouted (325.8 ps against 320, run eco850-resize); keeping
-  that net's wires stopped the router (202 violations), and repairing the slew after routing was not tried; the
-  buffer move inserted nothing (RSZ-0075);
-- one mutant survives (slot 5's history read enable held on); no bench can see it, because sign-off does not let a
-  bench look inside the design (doc/design_review.rst, row M1);
-- the flow's own shift-mode timing reads the stock clock-gate views, which stop the clock at a gate whose enable is
-  held, so the flow leaves the registers behind such gates untimed in shift mode; sign-off and the hand-off sessions
-  time them;
-- 756 hold buffers stay on port inputs, because every input has a minimum delay of 0 at the mean clock arrival,
-  kept as the hold budget for integration; 83 of them sit on the paths that failed at 1.176 ns before the round;
-- the fast-corner hold margin is 2.3 ps in every bin, into checkpoint bank 6's write data;
-- the fast early Liberty models read 3.1 to 3.3 ps less hold slack than sign-off at the core scan inputs (-0.6 ps
-  against +2.8 ps), from the port drivers at the model's boundary, not from the model writer (run handoff-3); the
-  integration notes give the figures and ask for flat timing below 8 ps through a model;
-- the SRAM views are typical-only, and sign-off adds the locked SRAM power to their Liberty power, so the SRAMs count
-  at 2.4 times the specification's figures in the power and IR-drop results; at the specification's SRAM powers the
-  base would draw about 54 mW (an estimate: 104.0 mW less the 49.9 mW of the SRAM views' own Liberty power).
+- W2: the release 1.2 run, one clean clone at one commit through `make signoff SIGNOFF_ARGS=--record` and `make
+  handoff check-handoff`, has not been made, so runs/signoff.csv holds release-2's rows, the final netlist and DEF of
+  the rebuilt 1.1 base have not yet been compared with release-2's checksums (`make check-base11`) on a clean build,
+  and the hand-off views of the 1.2 bins have not been written;
+- fast-corner hold is +1.4 ps into checkpoint bank 6's write data (+2.25 ps in release 1.1): the patch rerouted nets
+  on that path; it stays at or above zero but the margin shrank;
+- the hold buffers of the patch are counted at 8 ps each, which over-buffers: the new endpoints keep 28 to 59 ps at
+  FF after routing;
+- repair of slew or capacitance after routing is not scripted; the patch check stops the flow on a miss instead;
+- CI builds its early flow (through global placement) from the checkout's RTL, not from the frozen 1.1 RTL that the
+  ECO starts from, because a CI clone need not hold the history; it was last seen to pass at 34b7437 and has not
+  run on the release 1.2 commits;
+- from release 1.1, still open: the resize and buffer path of the timing round is not used by a released bin; one
+  mutant survives (M1); the flow's own shift timing reads the stock clock-gate views; 756 port-input hold buffers;
+  the fast early Liberty models read 3.1 to 3.3 ps less hold than sign-off at the core scan inputs; the SRAM views
+  are typical-only and count at 2.4 times the specification's SRAM power.
 
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog and KLayout with its Python module. Only the
+OpenROAD-flow-scripts with OpenROAD and Yosys, SymbiYosys, Verilator, Icarus Verilog, KLayout with its Python module,
+and git with the repository's full history (the 1.1 base is built from it). Only the
 ASAP7 platform of OpenROAD-flow-scripts is used.
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the flow through global placement with its own checks
+The test command is `make ci BASE_RTL=checkout WORK_HOME=build/ci`, which `.ci/run` calls. It runs the flow from
+the checkout's RTL through global placement with its own checks
 (supply grid, unconstrained endpoints, constraints that match nothing, macros, floorplan and scan targets), the
 final-layout check on a bad layout (it must fail), the four-state simulation,
 `signoff run signoff/narva_prn.toml --only lock,design,bench,coverage,mutants` and `signoff run --early` on the
@@ -109,9 +132,14 @@ placed database.
 
 | Target | What it does |
 |---|---|
-| `make synth` ... `make route`, `make final` | the flow stages, each restarting from the stage that changed; `route` includes the ECO round |
+| `make synth` ... `make route`, `make final` | the 1.1 base from the RTL frozen at 5c20bb8 (the ECO's start), each stage restarting from the stage that changed; `route` includes the closure round |
+| `make synth12` | the changed RTL's netlist, `files.synth` of the release 1.2 bins |
+| `make base12` | the functional ECO: the stall counters added to the routed 1.1 base, checked after routing |
+| `make check-base11` | the rebuilt 1.1 base's final netlist and DEF against release-2's checksums (`check-base11-selftest` changes one byte and must fail) |
+| `make formal-stall-wrap` | the counters' wrap at 2^32, proved with SymbiYosys (`formal-stall-wrap-selftest` must fail) |
+| `make check-chains` | the scan chains of a final layout (`ODB=`) |
 | `make signoff` | builds the three bins from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless every verdict is SIGNOFF PASS |
-| `make eco800`, `make eco850` | the 800 MHz and 850 MHz revisions from the final base layout (`signoff ... -D variant=eco800` or `eco850` signs each off) |
+| `make eco800`, `make eco850` | the 800 MHz and 850 MHz revisions from the patched base layout (`signoff ... -D variant=eco800` or `eco850` signs each off) |
 | `make eco850-classes` | the base timed at 1.176 ns, every setup endpoint in a class, and the hold buffers on failing paths |
 | `make handoff` | GDS, netlist, SPEF, LEF, an SDC per mode, late and early Liberty models per mode and corner, the power model and a MANIFEST, of each bin (after `make signoff`) |
 | `make check-handoff` | times the block through each Liberty model and compares the port slacks with sign-off's, and compares each LEF with its GDS (`check-handoff-selftest` and `check-lef-gds-selftest` show a bad model and a moved pin failing) |
