@@ -379,6 +379,7 @@ endef
 # $(1) results folder, $(2) views folder
 define handoff_manifest
 	{ echo "narva_prn hand-off views, $(HANDOFF_SOURCE), from the final layout in $(1)"; \
+	  echo "release 1.2: stall counters STALL_FREE and STALL_OTHER, CONFIG[31:28] = 1 (register map revision 1)"; \
 	  echo "narva_prn.gds, .v, .spef: 6_final.gds, 6_final.v and 6_final.spef of that layout, copied"; \
 	  echo "narva_prn.lef: write_abstract_lef on 6_final.odb (scripts/handoff_views.tcl)"; \
 	  echo "narva_prn_MODE.sdc: constraints/MODE.sdc read on 6_final.odb with 6_final.spef (scripts/handoff_sdc.tcl)"; \
