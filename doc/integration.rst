@@ -281,6 +281,11 @@ that until the SRAMs' real power is known.
      - 2.36% / 2.14%
      - 2.45% / 2.22%
 
+The release 1.2 bins, signed off on a development build (runs stall-eco-3,
+eco800-12 and eco850-12), gave the same power to 0.1 mW and the same drop to
+0.01 points (2.44% for VDD at 850 MHz). Their bump currents are written with
+the hand-off views of the release run.
+
 The bump positions in the table are the centres of their feed points, from
 the die origin. The hand-off folder of each bin lists the current at every
 feed point (``narva_prn_bump_current.csv``).
