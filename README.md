@@ -8,18 +8,18 @@ mispredicted branch, and a history buffer of old tags is walked on exceptions. A
 readback. The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with 160 physical
 predicate registers, 128 flag registers and 15 SRAM macros.
 
-![Final layout of the 770 MHz base, run release-1](runs/release-1-base.png)
-
-The final base layout of run release-1: the checkpoint SRAMs on the west edge, the two history columns on the east
-edge and the sensor keep-out (dark square) north-east of centre. The ECO revisions keep every cell and wire of it in
-place.
-
 **Release 1.2 (decode stall counters by functional ECO): all three bins gave SIGNOFF PASS on a development build;
-the release run from a clean clone at one commit is still to be made.** The counters went into the routed 1.1 base as 976 added cells
-with no cell moved, and the 800 and 850 MHz revisions were rebuilt from the patched base (runs stall-eco-3,
-eco800-12 and eco850-12, runs/stall-eco.rst). Release 1.1 stays signed off as below, from run release-2.
+the release run from a clean clone at one commit is still to be made.** The counters went into the routed 1.1 base
+as 976 added cells with no cell moved, and the 800 and 850 MHz revisions were rebuilt from the patched base (runs
+stall-eco-3, eco800-12 and eco850-12, runs/stall-eco.rst). Release 1.1 stays signed off as below, from run
+release-2.
 
 ![The 770 MHz base of release 1.2 with the added cells marked, run stall-eco-3](runs/stall-eco-base.png)
+
+The 770 MHz base of run stall-eco-3: the checkpoint SRAMs on the west edge, the two history columns on the east edge
+and the sensor keep-out (dark square) north-east of centre. The cells that the stall counters added are marked in
+green: most sit beside the readback register and the AXI slave at the north-west, the cause flop and its logic
+beside the decode flow control. The timing revisions keep every cell and wire of it in place.
 
 ## Release 1.2
 
