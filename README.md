@@ -107,8 +107,8 @@ Open:
   FF after routing;
 - repair of slew or capacitance after routing is not scripted; the patch check stops the flow on a miss instead;
 - CI builds its early flow (through global placement) from the checkout's RTL, not from the frozen 1.1 RTL that the
-  ECO starts from, because a CI clone need not hold the history; it was last seen to pass at 34b7437 and has not
-  run on the release 1.2 commits;
+  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of 14422cf with
+  an empty HOME in 11.8 min;
 - from release 1.1, still open: the resize and buffer path of the timing round is not used by a released bin; one
   mutant survives (M1); the flow's own shift timing reads the stock clock-gate views; 756 port-input hold buffers;
   the fast early Liberty models read 3.1 to 3.3 ps less hold than sign-off at the core scan inputs; the SRAM views
