@@ -57,7 +57,9 @@ base. The rounds' figures are on the flow's extraction (``eco/extract.tcl``). Th
 sustained workload at TT, with 2.31% (VDD) and 2.10% (VSS) of static drop, data slew 308.1 ps (unchanged, a 1.1
 scan enable pin), clock-pin slew 45.2 ps at TT (39.5 ps in release 1.1, now at a new counter flop on a leaf 40 um
 from its driver) and port-register skew 28.3 ps. Own scripts on the three layouts: the chain check (lengths 833 834
-834 833 834 834 834 68), the scan shift simulation of every chain and the final-layout check passed.
+834 833 834 834 834 68), the scan shift simulation of every chain and the final-layout check passed. ``make
+handoff`` and ``make check-handoff`` at 14422cf passed on the three bins: models within 8.6 ps of sign-off at every
+compared port, each LEF equal to its GDS.
 
 Plan
 ----

@@ -41,6 +41,7 @@ clean clone at one commit, and runs/signoff.csv still holds release-2's rows.
 | Static IR drop | at most 3% per rail | VDD 2.31%, VSS 2.10% | VDD 2.36%, VSS 2.14% | VDD 2.44%, VSS 2.22% |
 | Power, workload at TT | | 104.0 mW | 106.6 mW | 111.0 mW |
 | Clock-pin slew, TT | at most 60 ps | 45.2 ps | 45.2 ps | 45.2 ps |
+| Hand-off | models against sign-off, LEF against GDS | within 8.6 ps, LEF = GDS | same | same |
 
 ## Release 1.1
 
@@ -91,6 +92,10 @@ Closed in release 1.2 (development build, see above):
   netlist, and `frozen` holds ports, pins, outline, clock tree and placement with the added sinks and swept ties
   listed;
 - the 800 and 850 MHz revisions rebuilt from the patched base by the release 1.1 round script;
+- `make handoff` and `make check-handoff` on the three 1.2 bins of the development build at 14422cf: the Liberty
+  models agree with sign-off within 8.6 ps at every compared port, and each LEF equals its GDS (1,036 pin
+  rectangles); both selftests failed on their bad inputs. Those MANIFESTs were written before the commit that adds
+  the release line to them;
 - the review findings E1 to E5 and W1, W3 and W4 (doc/design_review.rst); the plan (Stall counters by functional
   ECO) and the integration notes (Registers, Pins, Scan) describe the change;
 - the 1.1 base is built from the RTL frozen at 5c20bb8, taken from the repository's history; its synthesized
@@ -100,7 +105,7 @@ Open:
 - W2: the release 1.2 run, one clean clone at one commit through `make signoff SIGNOFF_ARGS=--record` and `make
   handoff check-handoff`, has not been made, so runs/signoff.csv holds release-2's rows, the final netlist and DEF of
   the rebuilt 1.1 base have not yet been compared with release-2's checksums (`make check-base11`) on a clean build,
-  and the hand-off views of the 1.2 bins have not been written;
+  and no hand-off of a release build exists for 1.2;
 - fast-corner hold is +1.4 ps into checkpoint bank 6's write data (+2.25 ps in release 1.1): the patch rerouted nets
   on that path; it stays at or above zero but the margin shrank;
 - the hold buffers of the patch are counted at 8 ps each, which over-buffers: the new endpoints keep 28 to 59 ps at
