@@ -136,37 +136,75 @@ PATCH_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base12
 PATCH_LOGS = $(WORK_HOME)/logs/asap7/narva_prn/base12
 PATCH_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base12 ECO_FILL=1
 PATCH_INPUTS = eco/stall_patch.v eco/patch_synth.tcl eco/patch_plan.py eco/patch_insert.tcl eco/patch_check.tcl \
-	eco/spef_drop.py eco/route_round.tcl eco/extract.tcl eco/report.tcl scripts/netlist_sim.py $(FLOW_SDC)
+	eco/patch_procs.tcl eco/patch_repair.tcl eco/spef_drop.py eco/route_round.tcl eco/extract.tcl eco/report.tcl scripts/netlist_sim.py $(FLOW_SDC)
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PATCH_LIBERTY = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
 .PHONY: base12
 base12: $(PATCH_RESULTS)/6_final.gds
 
-$(PATCH_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
-	mkdir -p $(PATCH_RESULTS) $(PATCH_LOGS)
-	PATCH_DIR=$(PATCH_RESULTS) PATCH_PERIOD_PS=1298.7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+# The patch in a results folder ($(1)) with its flow command ($(2)) and any
+# further settings of the insertion ($(3)), its logs in $(4). The routed patch is checked in
+# both modes at both corners; where a check lists misses, eco/patch_repair.tcl
+# mends them on the routed database and both checks run again, and must pass.
+# checked.txt names the database that passed ("patched" or "repaired").
+define patch_recipe
+	mkdir -p $(1) $(4)
+	PATCH_DIR=$(1) PATCH_PERIOD_PS=1298.7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  SCRIPTS_DIR=$(FLOW_HOME)/scripts SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  yosys -q -l $(PATCH_LOGS)/patch_synth.log -c eco/patch_synth.tcl
-	$(PYTHON_EXE) eco/patch_plan.py --patch $(PATCH_RESULTS)/patch.v --start $(RESULTS)/6_final.v --changed $(SYNTH12) \
-	  --liberty $(PATCH_LIBERTY) --out $(PATCH_RESULTS)/patch_plan.tcl | tee $(PATCH_LOGS)/patch_plan.log
-	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
-	  SPEF_FILE=$(PATCH_RESULTS)/start.spef run RUN_SCRIPT=eco/extract.tcl
-	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_insert ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(PATCH_RESULTS)/start.spef \
-	  PATCH_PLAN=$(PATCH_RESULTS)/patch_plan.tcl PATCH_REPORT=$(PATCH_RESULTS)/patch_record.tsv \
-	  ECO_OUTPUT=$(PATCH_RESULTS)/patched.odb run RUN_SCRIPT=eco/patch_insert.tcl
-	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_extract_1 ODB_FILE=$(PATCH_RESULTS)/patched.odb \
-	  SPEF_FILE=$(PATCH_RESULTS)/patched.spef run RUN_SCRIPT=eco/extract.tcl
+	  yosys -q -l $(4)/patch_synth.log -c eco/patch_synth.tcl
+	$(PYTHON_EXE) eco/patch_plan.py --patch $(1)/patch.v --start $(RESULTS)/6_final.v --changed $(SYNTH12) \
+	  --liberty $(PATCH_LIBERTY) --out $(1)/patch_plan.tcl | tee $(4)/patch_plan.log
+	$(2) RUN_LOG_NAME_STEM=patch_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
+	  SPEF_FILE=$(1)/start.spef run RUN_SCRIPT=eco/extract.tcl
+	$(2) RUN_LOG_NAME_STEM=patch_insert ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(1)/start.spef \
+	  PATCH_PLAN=$(1)/patch_plan.tcl PATCH_REPORT=$(1)/patch_record.tsv $(3) \
+	  ECO_OUTPUT=$(1)/patched.odb run RUN_SCRIPT=eco/patch_insert.tcl
+	$(2) RUN_LOG_NAME_STEM=patch_extract_1 ODB_FILE=$(1)/patched.odb \
+	  SPEF_FILE=$(1)/patched.spef run RUN_SCRIPT=eco/extract.tcl
+	rm -f $(1)/checked.txt $(1)/misses_*.tsv
+	missed=0; for mode in func shift; do \
+	  $(2) RUN_LOG_NAME_STEM=patch_check_$$mode ECO_MODE=$$mode ECO_MISSES=$(1)/misses_$$mode.tsv \
+	    ODB_FILE=$(1)/patched.odb SPEF_FILE=$(1)/patched.spef run RUN_SCRIPT=eco/patch_check.tcl || missed=1; \
+	  test -f $(1)/misses_$$mode.tsv || exit 1; \
+	done; \
+	if [ $$missed = 0 ]; then echo patched > $(1)/checked.txt; exit 0; fi; \
+	$(2) RUN_LOG_NAME_STEM=patch_repair ODB_FILE=$(1)/patched.odb SPEF_FILE=$(1)/patched.spef \
+	  ECO_MISSES="$(1)/misses_func.tsv $(1)/misses_shift.tsv" PATCH_REPORT=$(1)/patch_record.tsv \
+	  ECO_OUTPUT=$(1)/repaired.odb run RUN_SCRIPT=eco/patch_repair.tcl || exit 1; \
+	$(2) RUN_LOG_NAME_STEM=patch_extract_2 ODB_FILE=$(1)/repaired.odb \
+	  SPEF_FILE=$(1)/repaired.spef run RUN_SCRIPT=eco/extract.tcl || exit 1; \
 	for mode in func shift; do \
-	  $(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_check_$$mode ECO_MODE=$$mode ODB_FILE=$(PATCH_RESULTS)/patched.odb \
-	    SPEF_FILE=$(PATCH_RESULTS)/patched.spef run RUN_SCRIPT=eco/patch_check.tcl || exit 1; \
-	done
-	$(PATCH_ORFS) RUN_LOG_NAME_STEM=patch_report ECO_MODE=func ODB_FILE=$(PATCH_RESULTS)/patched.odb \
-	  SPEF_FILE=$(PATCH_RESULTS)/patched.spef SDC_OUTPUT=$(PATCH_RESULTS)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
-	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
-	cp $(PATCH_RESULTS)/patched.odb $@
+	  $(2) RUN_LOG_NAME_STEM=patch_check_repaired_$$mode ECO_MODE=$$mode \
+	    ECO_MISSES=$(1)/misses_repaired_$$mode.tsv ODB_FILE=$(1)/repaired.odb SPEF_FILE=$(1)/repaired.spef \
+	    run RUN_SCRIPT=eco/patch_check.tcl || exit 1; \
+	done; \
+	echo repaired > $(1)/checked.txt
+	$(2) RUN_LOG_NAME_STEM=patch_report ECO_MODE=func ODB_FILE=$(1)/$$(cat $(1)/checked.txt).odb \
+	  SPEF_FILE=$(1)/$$(cat $(1)/checked.txt).spef SDC_OUTPUT=$(1)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
+	cp $(1)/6_1_fill.sdc $(1)/6_final.sdc
+	cp $(1)/$$(cat $(1)/checked.txt).odb $(1)/6_1_fill.odb
+endef
+
+$(PATCH_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
+	$(call patch_recipe,$(PATCH_RESULTS),$(PATCH_ORFS),,$(PATCH_LOGS))
 
 $(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 	$(PATCH_ORFS) do-6_report do-gds
+
+# Self-test of the repair after routing: the same patch without its scan
+# enable buffers, in a flow variant of its own, must fail the first check on
+# slew (as the patch's second routing did, 76 pins at 383.5 ps against 320),
+# be mended by eco/patch_repair.tcl and pass both checks after it. Not part of
+# signoff or ci: it routes the patch twice (about an hour on 8 threads).
+REPAIR_TEST_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base12_repair_test
+REPAIR_TEST_LOGS = $(WORK_HOME)/logs/asap7/narva_prn/base12_repair_test
+.PHONY: patch-repair-selftest
+patch-repair-selftest: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
+	$(call patch_recipe,$(REPAIR_TEST_RESULTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base12_repair_test ECO_FILL=1,PATCH_SELFTEST_SKIP=scan_enable_buffers,$(REPAIR_TEST_LOGS))
+	test "$$(cat $(REPAIR_TEST_RESULTS)/checked.txt)" = repaired
+	grep -q "^func	slew	" $(REPAIR_TEST_RESULTS)/misses_func.tsv
+	grep -c "^repair	" $(REPAIR_TEST_RESULTS)/patch_record.tsv
+	@echo "patch-repair-selftest: PASS (the first check listed slew misses, the repaired patch passed both checks)"
 
 # 800 MHZ REVISION
 # Timing ECO rounds on the final 770 MHz layout of release 1.2, in a flow variant of its own,

@@ -7,25 +7,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(PATCH_PLAN)
 source flow/geometry.tcl
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} { error "patch: no instance $name" }
-  return $inst
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc raw_name {name} {
-  return [string map {\\[ [ \\] ]} $name]
-}
-
-proc flat_name {name} {
-  return [regsub -all {[\[\]]} $name _]
-}
+source eco/patch_procs.tcl
 
 # START STATE
 remove_fillers
@@ -398,13 +380,19 @@ dict for {chain members} $share {
   # The chain's scan enable net takes one buffer for the run, beside it,
   # since eleven more pins on it broke the slew limit (383.5 ps against 320
   # after the first routing of the patch).
-  set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_patch_scan_enable_$chain]
-  set scan_enable [odb::dbNet_create $block stall_patch_scan_enable_${chain}_net]
-  [$enable_buffer findITerm A] connect [[$next_flop findITerm SE] getNet]
-  [$enable_buffer findITerm Y] connect $scan_enable
-  $enable_buffer setLocation $x $y
-  $enable_buffer setPlacementStatus PLACED
-  dict set new_insts [$enable_buffer getName] $enable_buffer
+  # The repair's self-test (make patch-repair-selftest) leaves the buffer out
+  # to give the routed patch those slew misses.
+  if {[info exists ::env(PATCH_SELFTEST_SKIP)] && $::env(PATCH_SELFTEST_SKIP) eq "scan_enable_buffers"} {
+    set scan_enable [[$next_flop findITerm SE] getNet]
+  } else {
+    set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] stall_patch_scan_enable_$chain]
+    set scan_enable [odb::dbNet_create $block stall_patch_scan_enable_${chain}_net]
+    [$enable_buffer findITerm A] connect [[$next_flop findITerm SE] getNet]
+    [$enable_buffer findITerm Y] connect $scan_enable
+    $enable_buffer setLocation $x $y
+    $enable_buffer setPlacementStatus PLACED
+    dict set new_insts [$enable_buffer getName] $enable_buffer
+  }
   lassign [center $next_flop] x y
   set order {}
   set left $members
@@ -481,29 +469,6 @@ dict for {name inst} $new_insts {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
   }
 }
-proc abutting_runs {boxes} {
-  set rows {}
-  dict for {name box} $boxes {
-    lassign $box x1 y x2
-    dict lappend rows $y [list $x1 $x2 $name]
-  }
-  set run_of {}
-  dict for {y cells} $rows {
-    set run {}
-    set end ""
-    foreach cell [lsort -integer -index 0 $cells] {
-      lassign $cell x1 x2 name
-      if {$end ne "" && $x1 != $end} {
-        foreach member $run { dict set run_of $member $run }
-        set run {}
-      }
-      lappend run $name
-      set end $x2
-    }
-    foreach member $run { dict set run_of $member $run }
-  }
-  return $run_of
-}
 set end_box {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
@@ -521,83 +486,9 @@ foreach name [concat [lmap inst [dict values $new_insts] {$inst getName}] $swept
   }
 }
 set rerouted {}
-proc reroute {net} {
-  global rerouted
-  if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} return
-  if {[$net getSigType] in {POWER GROUND}} return
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  dict set rerouted [$net getName] $net
-}
 dict for {name net} $changed { reroute $net }
 
-# A kept wire that crosses a new cell on M1 to M3 shorts with it, and the
-# router does not take such a wire up by itself (the first routing of this
-# patch stayed at 26 shorts and end-of-line errors on kept wires over new
-# cells, then diverged). Every such net is routed again.
-proc wires_over {insts} {
-  global rerouted
-  set tile 5000
-  set tiles {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-    for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
-      for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
-        dict lappend tiles "$tx,$ty" [list $x1 $y1 $x2 $y2]
-      }
-    }
-  }
-  set low_layers {M1 M2 M3 V1 V2 V3}
-  set found 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $rerouted [$net getName]]} continue
-    set decoder [odb::new_dbWireDecoder]
-    $decoder begin [$net getWire]
-    set previous ""
-    set hit 0
-    while {!$hit && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
-          || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
-        set previous ""
-        continue
-      }
-      if {$opcode == $::odb::dbWireDecoder_POINT} {
-        set point [$decoder getPoint]
-      } elseif {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      } else {
-        continue
-      }
-      set layer [$decoder getLayer]
-      if {$layer eq "NULL" || [lsearch -exact $low_layers [$layer getName]] < 0} {
-        set previous $point
-        continue
-      }
-      lassign $point x y
-      if {$previous eq ""} { set previous $point }
-      lassign $previous px py
-      set sx1 [expr {min($x, $px) - 40}]; set sx2 [expr {max($x, $px) + 40}]
-      set sy1 [expr {min($y, $py) - 40}]; set sy2 [expr {max($y, $py) + 40}]
-      for {set tx [expr {$sx1 / $tile}]} {!$hit && $tx <= $sx2 / $tile} {incr tx} {
-        for {set ty [expr {$sy1 / $tile}]} {!$hit && $ty <= $sy2 / $tile} {incr ty} {
-          if {![dict exists $tiles "$tx,$ty"]} continue
-          foreach box [dict get $tiles "$tx,$ty"] {
-            lassign $box x1 y1 x2 y2
-            if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} { set hit 1; break }
-          }
-        }
-      }
-      set previous $point
-    }
-    odb::delete_dbWireDecoder $decoder
-    if {$hit} {
-      reroute $net
-      incr found
-    }
-  }
-  return $found
-}
+# Kept wires over a new cell (wires_over in eco/patch_procs.tcl).
 set crossing [wires_over [dict values $new_insts]]
 puts "patch nets: $crossing kept wires cross a new cell on M1 to M3 and are routed again"
 foreach name [dict keys $affected] {
@@ -610,34 +501,12 @@ foreach name [dict keys $affected] {
 }
 set run_nets [dict size $rerouted]
 
-# A wire cut by the router on top of a pin at a gcell line makes the next
-# routing stop with DRT-1231 (see eco/timing_round.tcl), so such nets are
-# routed again too.
+# Wires cut on a pin at a gcell line (cut_on_pin in eco/patch_procs.tcl).
 set grid [$block getGCellGrid]
 set grid_x {}
 foreach x [$grid getGridX] { dict set grid_x $x 1 }
 set grid_y {}
 foreach y [$grid getGridY] { dict set grid_y $y 1 }
-proc cut_on_pin {net} {
-  global grid_x grid_y
-  set decoder [odb::new_dbWireDecoder]
-  $decoder begin [$net getWire]
-  set found 0
-  while {!$found && [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode != $::odb::dbWireDecoder_POINT_EXT} continue
-    lassign [$decoder getPoint_ext] x y extension
-    if {$extension != 0 || (![dict exists $grid_x $x] && ![dict exists $grid_y $y])} continue
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set found 1
-        break
-      }
-    }
-  }
-  odb::delete_dbWireDecoder $decoder
-  return $found
-}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   if {[cut_on_pin $net]} { reroute $net }
@@ -689,11 +558,6 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set hold_buffers {}
 set address_taps [lsearch -all -inline -glob [dict keys $net_of] readback_address_n*]
 
-# insert_buffer appends a number to the names it is given.
-proc name_buffer {inst name} {
-  $inst rename $name
-  [[$inst findITerm Y] getNet] rename ${name}_net
-}
 for {set round 1} {$round <= 4} {incr round} {
   set violators [hold_violators $hold_margin]
   puts "patch hold round $round: [llength $violators] endpoints under $hold_margin ps at the fast corner"
@@ -815,20 +679,4 @@ if {$setup < 0 || $hold < 0} {
 }
 
 # DETAILED ROUTING
-# As in a timing round: each attempt runs in a process of its own on the
-# globally routed database (eco/route_round.tcl).
-set ::env(ECO_ROUTE_INPUT) ${base}_grt.odb
-set ::env(ECO_REROUTE_FILE) ${base}.reroute
-file delete -force $::env(ECO_REROUTE_FILE) $::env(ECO_OUTPUT)
-set route_script [file join [file dirname [info script]] route_round.tcl]
-for {set attempt 1} {1} {incr attempt} {
-  set start [clock seconds]
-  set failed [catch {
-    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $route_script >@ stdout 2>@ stderr
-  } message options]
-  puts [format "patch route attempt %d: %.1f min" $attempt [expr {([clock seconds] - $start) / 60.0}]]
-  if {!$failed} break
-  set code [lindex [dict get $options -errorcode] 2]
-  if {$code != 2 || $attempt >= 4} { error "patch: detailed routing failed ($message)" }
-}
-if {![file exists $::env(ECO_OUTPUT)]} { error "patch: the routed database was not written" }
+route_patch ${base}_grt.odb $::env(ECO_OUTPUT) patch

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Tables for the ECO record from the patch's own record (patch_record.tsv of eco/patch_insert.tcl)."""
+"""Tables for the ECO record from the patch's own record (patch_record.tsv of eco/patch_insert.tcl,
+with the rows that eco/patch_repair.tcl appends where the routed patch was repaired)."""
 import argparse
 import collections
 import re
@@ -33,10 +34,14 @@ def main():
         else:
             kinds["logic"] += 1
     kinds["hold buffers"] = len(rows["hold"])
+    kinds["repair buffers"] = len(rows["repair"])
     print("Cells added")
-    for kind in ("registers", "logic", "tap buffers", "port buffers", "scan enable buffers", "hold buffers"):
+    for kind in ("registers", "logic", "tap buffers", "port buffers", "scan enable buffers", "hold buffers",
+                 "repair buffers"):
         print(f"  {kind:20s} {kinds[kind]:5d}")
     print(f"  {'total':20s} {sum(kinds.values()):5d}")
+    for name, master, x, y, reason in rows["repair"]:
+        print(f"  repair {name} {master} at ({x}, {y}): {reason}")
     print(f"Cells removed: {len(rows['swept'])} tie cells ({', '.join(name for name, in rows['swept'])})")
 
     print("\nTaps (layout net, pins before and after the patch, patch cells behind the new pin)")

@@ -1,0 +1,258 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+source eco/patch_procs.tcl
+
+# REPAIR AFTER ROUTING
+# Runs only where eco/patch_check.tcl listed misses on the routed patch's own
+# extraction (ECO_MISSES, one file a mode). Slew and capacitance misses get a
+# buffer, hold misses buffers at the pin, each inserted explicitly
+# (insert_buffer) at a planned place; the new cells are legalized with every
+# other cell locked and the touched nets routed again, as in the patch. A
+# setup miss is not repaired here: it stops the flow.
+set misses {}
+foreach path $::env(ECO_MISSES) {
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 5} { error "patch repair: unparsed line in $path: $line" }
+    lassign $fields mode kind corner pin slack
+    if {$kind ni {setup hold slew capacitance} || ![string is double -strict $slack]} {
+      error "patch repair: unparsed line in $path: $line"
+    }
+    lappend misses [list $mode $kind $corner $pin $slack]
+  }
+  close $channel
+}
+puts "patch repair: [llength $misses] misses listed"
+if {![llength $misses]} { error "patch repair: called with no miss listed" }
+foreach miss $misses {
+  lassign $miss mode kind corner pin slack
+  if {$kind eq "setup"} {
+    puts "PATCH STOP: setup misses at $pin ($mode, $corner, $slack ps), which the repair does not mend"
+    exit 1
+  }
+}
+
+# The patch's own cells, from its record: a net that misses a limit because
+# the patch added loads to it gives those loads back behind a buffer.
+set patch_cells {}
+set channel [open $::env(PATCH_REPORT)]
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] in {cell hold repair}} { dict set patch_cells [lindex $fields 1] 1 }
+}
+close $channel
+if {![dict size $patch_cells]} { error "patch repair: the patch record lists no cells" }
+
+proc pin_object {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} { error "patch repair: no single pin $name" }
+  return $pin
+}
+proc db_iterm {name} {
+  set iterm [sta::sta_to_db_pin [pin_object $name]]
+  if {$iterm eq "NULL"} { error "patch repair: no database pin $name" }
+  return $iterm
+}
+
+# START STATE
+remove_fillers
+set start_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict set start_box [$inst getName] [list [$box xMin] [$box yMin] [$box xMax]]
+}
+global_route -start_incremental
+set ::clock_tree_built 1
+read_sdc constraints/narva_prn.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(SPEF_FILE) }
+
+set inserted {}
+set record {}
+proc add_buffer {loads master x y reason} {
+  global inserted record dbu
+  set name stall_patch_repair_[llength $inserted]
+  set buffer [insert_buffer -load_pins $loads -buffer_cell $master -buffer_name $name -net_name $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  name_buffer [sta::sta_to_db_inst $buffer] $name
+  lappend inserted $name
+  lappend record [list $name $master $reason]
+  return $name
+}
+
+# SLEW AND CAPACITANCE
+# Misses are grouped by net. The loads that the patch added go behind one
+# BUFx4 at their mean place, which gives the net back its 1.1 loads and one
+# input pin more; a net without patch loads, or whose patch loads are all its
+# loads, has its farther half of loads (from the driver) taken instead.
+set limit_nets {}
+foreach miss $misses {
+  lassign $miss mode kind corner pin slack
+  if {$kind ni {slew capacitance}} continue
+  set iterm [db_iterm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { error "patch repair: $pin is on no net" }
+  dict set limit_nets [$net getName] $net
+}
+dict for {name net} $limit_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { error "patch repair: net $name has no driving cell pin" }
+  if {[llength [$net getBTerms]]} { error "patch repair: net $name reaches a port, which the repair does not buffer" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+  }
+  set added [lmap iterm $loads {
+    expr {[dict exists $patch_cells [raw_name [[$iterm getInst] getName]]] ? $iterm : [continue]}
+  }]
+  if {[llength $added] && [llength $added] < [llength $loads]} {
+    set take $added
+    set why "patch loads of $name"
+  } else {
+    lassign [center [$driver getInst]] dx dy
+    set ranked [lsort -integer -index 0 [lmap iterm $loads {
+      lassign [center [$iterm getInst]] x y
+      list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
+    }]]
+    set take [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
+    set why "farther [llength $take] of [llength $loads] loads of $name"
+  }
+  if {![llength $take]} { error "patch repair: net $name misses a limit but has no load to move" }
+  set x 0
+  set y 0
+  foreach iterm $take { lassign [center [$iterm getInst]] cx cy; incr x $cx; incr y $cy }
+  set x [expr {$x / [llength $take]}]
+  set y [expr {$y / [llength $take]}]
+  set pins [get_pins [lmap iterm $take {
+    string map {[ \\[ ] \\]} "[raw_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  }]]
+  set buffer [add_buffer $pins BUFx4_ASAP7_75t_L $x $y $why]
+  puts "patch repair: $buffer takes the $why"
+}
+
+# HOLD
+# As in the patch: buffers at the pin, counted at 8 ps each, up to the flow's
+# hold margin. Only register data and scan inputs are mended.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_pins {}
+foreach miss $misses {
+  lassign $miss mode kind corner pin slack
+  if {$kind ne "hold"} continue
+  if {![string match */D $pin] && ![string match */SI $pin]} {
+    puts "PATCH STOP: hold misses at $pin ($mode, $corner), which the repair does not mend"
+    exit 1
+  }
+  if {![dict exists $hold_pins $pin] || $slack < [dict get $hold_pins $pin]} { dict set hold_pins $pin $slack }
+}
+dict for {pin slack} $hold_pins {
+  set count [expr {int(ceil(($hold_margin - $slack) / 8.0))}]
+  regexp {^(.*)/([A-Z]+)$} $pin -> inst_name pin_name
+  lassign [center [find_inst $inst_name]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    add_buffer [pin_object $pin] BUFx2_ASAP7_75t_L $x $y "hold at $pin ($slack ps)"
+  }
+}
+if {![llength $inserted]} { error "patch repair: misses listed but nothing inserted" }
+
+# LEGALIZATION
+# Only the repair's buffers may move.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[lsearch -exact $inserted [$inst getName]] < 0} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {![dict exists $start_box $name]} continue
+  set box [$inst getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax]] ne [dict get $start_box $name]} { incr moved }
+}
+if {$moved} { error "patch repair: $moved cells of the patched layout moved in legalization" }
+
+# REROUTED NETS
+# As in the patch: every net with a pin on a new buffer, every signal net of
+# a cell in a run of abutting cells with one, kept wires over a new buffer,
+# and wires cut on a pin at a gcell line.
+set rerouted {}
+set end_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict set end_box [$inst getName] [list [$box xMin] [$box yMin] [$box xMax]]
+}
+set runs [abutting_runs $end_box]
+foreach name $inserted {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] { reroute [$iterm getNet] }
+  foreach member [dict get $runs $name] {
+    foreach iterm [[$block findInst $member] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { reroute $net }
+    }
+  }
+}
+set crossing [wires_over [lmap name $inserted {$block findInst $name}]]
+set grid [$block getGCellGrid]
+set grid_x {}
+foreach x [$grid getGridX] { dict set grid_x $x 1 }
+set grid_y {}
+foreach y [$grid getGridY] { dict set grid_y $y 1 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[cut_on_pin $net]} { reroute $net }
+}
+puts "patch repair: [llength $inserted] buffers, [dict size $rerouted] nets rerouted ($crossing kept wires crossed a buffer)"
+global_route -end_incremental
+
+# TIMING BEFORE ROUTING
+# The rerouted nets on global-route estimates, every other net on the routed
+# patch's extraction.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing
+set base [file rootname $::env(ECO_OUTPUT)]
+set channel [open ${base}_changed_nets.txt w]
+foreach name [dict keys $rerouted] { puts $channel $name }
+close $channel
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python eco/spef_drop.py $::env(SPEF_FILE) ${base}_kept.spef ${base}_changed_nets.txt >@ stdout
+foreach corner $::env(CORNERS) { read_spef -corner $corner ${base}_kept.spef }
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "patch repair before routing: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+  $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+foreach corner $::env(CORNERS) {
+  report_check_types -max_slew -max_capacitance -violators -corner $corner
+}
+
+set channel [open $::env(PATCH_REPORT) a]
+foreach item $record {
+  lassign $item name master reason
+  set inst [$block findInst $name]
+  lassign [center $inst] x y
+  puts $channel [format "repair\t%s\t%s\t%.2f\t%.2f\t%s" $name $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $reason]
+}
+close $channel
+write_db ${base}_grt.odb
+if {$setup < 0} {
+  puts "PATCH STOP: setup is not met after the repair, so it is not routed"
+  exit 1
+}
+
+# DETAILED ROUTING
+route_patch ${base}_grt.odb $::env(ECO_OUTPUT) "patch repair"
