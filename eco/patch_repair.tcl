@@ -50,9 +50,15 @@ while {[gets $channel line] >= 0} {
 close $channel
 if {![dict size $patch_cells]} { error "patch repair: the patch record lists no cells" }
 
+# Pins are found by their exact names (sta::find_pin, no pattern), so that
+# the brackets of bus bits need no escaping; a database name loses the
+# backslashes that odb keeps before them.
+proc sta_name {name} {
+  return [regsub -all {\\+([][])} $name {\1}]
+}
 proc pin_object {name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} { error "patch repair: no single pin $name" }
+  set pin [sta::find_pin [sta_name $name]]
+  if {$pin eq "" || $pin eq "NULL"} { error "patch repair: no pin $name" }
   return $pin
 }
 proc db_iterm {name} {
@@ -82,7 +88,9 @@ proc add_buffer {loads master x y reason} {
   set name stall_patch_repair_[llength $inserted]
   set buffer [insert_buffer -load_pins $loads -buffer_cell $master -buffer_name $name -net_name $name \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
-  name_buffer [sta::sta_to_db_inst $buffer] $name
+  set inst [sta::sta_to_db_inst $buffer]
+  if {$buffer eq "" || $inst eq "NULL"} { error "patch repair: insert_buffer inserted no $name ($reason)" }
+  name_buffer $inst $name
   lappend inserted $name
   lappend record [list $name $master $reason]
   return $name
@@ -111,9 +119,10 @@ dict for {name net} $limit_nets {
     if {[$iterm isOutputSignal]} continue
     lappend loads $iterm
   }
-  set added [lmap iterm $loads {
-    expr {[dict exists $patch_cells [raw_name [[$iterm getInst] getName]]] ? $iterm : [continue]}
-  }]
+  set added {}
+  foreach iterm $loads {
+    if {[dict exists $patch_cells [sta_name [[$iterm getInst] getName]]]} { lappend added $iterm }
+  }
   if {[llength $added] && [llength $added] < [llength $loads]} {
     set take $added
     set why "patch loads of $name"
@@ -132,9 +141,7 @@ dict for {name net} $limit_nets {
   foreach iterm $take { lassign [center [$iterm getInst]] cx cy; incr x $cx; incr y $cy }
   set x [expr {$x / [llength $take]}]
   set y [expr {$y / [llength $take]}]
-  set pins [get_pins [lmap iterm $take {
-    string map {[ \\[ ] \\]} "[raw_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-  }]]
+  set pins [lmap iterm $take { pin_object "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
   set buffer [add_buffer $pins BUFx4_ASAP7_75t_L $x $y $why]
   puts "patch repair: $buffer takes the $why"
 }
