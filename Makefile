@@ -306,6 +306,16 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png PICTURE_WIDTH=800 \
 		openroad -no_splash -gui -exit scripts/layout_picture.tcl
 
+# The 770 MHz base of release 1.2 with the cells that the stall counters added
+# marked: the patch's own cells, the counters, the cause flop and the 22
+# readback and read data bits that return.
+PICTURE12_BITS = 14 15 22 24 25 26 27 28 29 30 31
+PICTURE12_CELLS = stall_patch_* core.stalls.* core.admission.stall_other_cause* \
+	$(foreach bit,$(PICTURE12_BITS),core.readback.readback_data*$(bit)* axi_slave.axi_rdata*$(bit)*)
+picture-base12:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PATCH_RESULTS)/6_final.odb PICTURE_PNG=runs/stall-eco-base.png \
+		PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="$(PICTURE12_CELLS)" openroad -no_splash -gui -exit scripts/layout_picture.tcl
+
 # CHECKS
 # Metrics reports cost time at every stage and CI reads none of them.
 ci-flow: export SKIP_REPORT_METRICS = 1

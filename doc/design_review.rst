@@ -351,8 +351,9 @@ directed cases for them.
        by functional ECO).
      - ``make check-base11`` (final netlist and DEF against release-2's
        checksums)
-     - synthesized database equal to release-2's bit for bit; the final
-       netlist and DEF check waits for the release 1.2 run
+     - handled: in run release-3 (a clean clone of 5a98c7d) the rebuilt
+       base's final netlist and DEF matched release-2's checksums
+       (``make check-base11``, within ``make signoff``)
    * - E5
      - Decode holds a valid group through a core reset. In the cycle that
        begins at H4 the internal reset is low but ``dec_ready`` is still 0
@@ -375,8 +376,9 @@ directed cases for them.
      - medium
      - The release 1.2 run is one clean clone at one commit, unchanged from
        ``make`` to the recorded runs/signoff.csv.
-     - the release 1.2 run
-     - open: not run yet (README, Status)
+     - run release-3
+     - done: one clone of 5a98c7d, unchanged from ``make signoff`` to the
+       recorded runs/signoff.csv and the hand-off (runs/release-3.rst)
    * - W3
      - A rerouted net can miss sign-off's data slew, as in run
        eco850-resize, and repair after routing was never tried.

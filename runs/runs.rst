@@ -309,3 +309,35 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations, DRC and LVS pass
      - SIGNOFF PASS on both; 31 and 107 Vt swaps, 0 moved
      - `stall-eco <stall-eco.rst>`_
+   * - release-3
+     - 5a98c7d (one clean clone, unchanged throughout)
+     - 1.1 base rebuilt, patch, two revisions, three sign-offs, hand-off
+     - +17.7, +12.4 and +17.0 at 1.2987, 1.25 and 1.176 ns (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - SIGNOFF PASS on base, eco800 and eco850; 1.1 base equals release-2's checksums; models within 8.6 ps; LEF
+       equals GDS
+     - `release-3 <release-3.rst>`_
+   * - repair-test-1
+     - 0953e3f
+     - patch without scan-enable buffers, routed and checked; repair stopped
+     - +17.3 (flow extraction)
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router violations
+     - patch check FAIL as intended (76 slew misses, 383.5 ps); the repair then found no pin for its buffer (bracket
+       escapes) and stopped; fixed in dce8ea8
+     - `stall-eco <stall-eco.rst>`_
+   * - repair-test-2
+     - dce8ea8
+     - `make patch-repair-selftest`: patch without scan-enable buffers, check, repair, check again
+     - estimates after repair: 0 slew and capacitance violations
+     - 0
+     - not reached
+     - not reached
+     - repair routing started (946 violations at its first iteration)
+     - cut off: the machine was shut down while the repair was routed; no result. Repeated as repair-test-3
+     - `stall-eco <stall-eco.rst>`_

@@ -1,58 +1,58 @@
 name,figure,value
-narva_prn-base,bench_cycles,2840
+narva_prn-base,bench_cycles,2862
 narva_prn-base,bench_flag_group_rate_pct,100
 narva_prn-base,bench_group_rate_pct,100
 narva_prn-base,bench_latency_cycles,4
 narva_prn-base,bench_writeback_seen_cycles,2
 narva_prn-base,bench_writeback_unseen_cycles,1
-narva_prn-base,cell_area_um2,7642.34
+narva_prn-base,cell_area_um2,7755.29
 narva_prn-base,core_area_um2,20920.7
 narva_prn-base,die_area_um2,22200.4
 narva_prn-base,excepted_endpoints,8
 narva_prn-base,exceptions,7
-narva_prn-base,hold_slack_ns,0.002252
+narva_prn-base,hold_slack_ns,0.00142
 narva_prn-base,max_delays_ns,1.2987
 narva_prn-base,period_ns,1.2987
-narva_prn-base,power_mw,104.006
-narva_prn-base,setup_slack_ns,0.016932
-narva_prn-base,synth_cells,62975
-narva_prn-base,timed_endpoints,26700
-narva_prn-base,wire_length_um,458148
-narva_prn-eco800,bench_cycles,2840
+narva_prn-base,power_mw,104.012
+narva_prn-base,setup_slack_ns,0.01774
+narva_prn-base,synth_cells,63963
+narva_prn-base,timed_endpoints,27073
+narva_prn-base,wire_length_um,466232
+narva_prn-eco800,bench_cycles,2862
 narva_prn-eco800,bench_flag_group_rate_pct,100
 narva_prn-eco800,bench_group_rate_pct,100
 narva_prn-eco800,bench_latency_cycles,4
 narva_prn-eco800,bench_writeback_seen_cycles,2
 narva_prn-eco800,bench_writeback_unseen_cycles,1
-narva_prn-eco800,cell_area_um2,7642.34
+narva_prn-eco800,cell_area_um2,7755.29
 narva_prn-eco800,core_area_um2,20920.7
 narva_prn-eco800,die_area_um2,22200.4
 narva_prn-eco800,excepted_endpoints,8
 narva_prn-eco800,exceptions,7
-narva_prn-eco800,hold_slack_ns,0.002252
+narva_prn-eco800,hold_slack_ns,0.00142
 narva_prn-eco800,max_delays_ns,1.2987
 narva_prn-eco800,period_ns,1.25
-narva_prn-eco800,power_mw,106.6
-narva_prn-eco800,setup_slack_ns,0.011566
-narva_prn-eco800,synth_cells,62975
-narva_prn-eco800,timed_endpoints,26700
-narva_prn-eco800,wire_length_um,458148
-narva_prn-eco850,bench_cycles,2840
+narva_prn-eco800,power_mw,106.607
+narva_prn-eco800,setup_slack_ns,0.012422
+narva_prn-eco800,synth_cells,63963
+narva_prn-eco800,timed_endpoints,27073
+narva_prn-eco800,wire_length_um,466232
+narva_prn-eco850,bench_cycles,2862
 narva_prn-eco850,bench_flag_group_rate_pct,100
 narva_prn-eco850,bench_group_rate_pct,100
 narva_prn-eco850,bench_latency_cycles,4
 narva_prn-eco850,bench_writeback_seen_cycles,2
 narva_prn-eco850,bench_writeback_unseen_cycles,1
-narva_prn-eco850,cell_area_um2,7642.34
+narva_prn-eco850,cell_area_um2,7755.29
 narva_prn-eco850,core_area_um2,20920.7
 narva_prn-eco850,die_area_um2,22200.4
 narva_prn-eco850,excepted_endpoints,8
 narva_prn-eco850,exceptions,7
-narva_prn-eco850,hold_slack_ns,0.002252
+narva_prn-eco850,hold_slack_ns,0.00142
 narva_prn-eco850,max_delays_ns,1.2987
 narva_prn-eco850,period_ns,1.176
-narva_prn-eco850,power_mw,111.016
-narva_prn-eco850,setup_slack_ns,0.015271
-narva_prn-eco850,synth_cells,62975
-narva_prn-eco850,timed_endpoints,26700
-narva_prn-eco850,wire_length_um,458148
+narva_prn-eco850,power_mw,111.022
+narva_prn-eco850,setup_slack_ns,0.016976
+narva_prn-eco850,synth_cells,63963
+narva_prn-eco850,timed_endpoints,27073
+narva_prn-eco850,wire_length_um,466232

@@ -3,10 +3,10 @@ stall-eco: the decode stall counters by functional ECO
 
 Release 1.2 adds ``STALL_FREE``, ``STALL_OTHER`` and ``CONFIG[31:28]`` to the routed 770 MHz base of release 1.1
 as added cells (Makefile section FUNCTIONAL ECO, ``eco/stall_patch.v``, ``eco/patch_insert.tcl``), and rebuilds the
-800 and 850 MHz revisions from the patched base with the same round script as release 1.1. The runs below are
-development runs in one build folder that started from a copy of release-2's 1.1 base, at commits b1aab07 (patch)
-and dc72e18 (rounds and sign-off); the release run from a clean clone at one commit has not been made (README,
-Status).
+800 and 850 MHz revisions from the patched base with the same round script as release 1.1. The table gives run
+release-3, one clean clone of 5a98c7d from ``make signoff`` to the hand-off (runs/release-3.rst). The development
+runs stall-eco-3 (patch at b1aab07), eco800-12 and eco850-12 (dc72e18), in a build folder that started from a copy
+of release-2's 1.1 base, gave the same figures to the digits below.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,8 @@ Status).
      - SLVT share
      - Equivalence
      - Verdict
-   * - 770 MHz base (stall-eco-3)
-     - release-2's 1.1 base
+   * - 770 MHz base
+     - the 1.1 base rebuilt from 5c20bb8 (release-2's checksums)
      - 976 / 11 / 0 / 0
      - 1,776
      - +16.9 / +17.7 (SS)
@@ -30,9 +30,9 @@ Status).
      - +1.4
      - 0.4% (267 of 62,695)
      - ``equiv`` 6 of 6 against the changed RTL's netlist
-     - SIGNOFF PASS (build/signoff/full)
-   * - 800 MHz (eco800-12)
-     - stall-eco-3
+     - SIGNOFF PASS
+   * - 800 MHz
+     - the patched base
      - 31 Vt swaps, 0 added, 0 moved
      - 0
      - -31.0 / +11.2 (round), +12.4 (sign-off)
@@ -40,9 +40,9 @@ Status).
      - +1.4
      - 0.5% (298)
      - ``equiv`` against the changed RTL's netlist
-     - SIGNOFF PASS (build/signoff/eco800)
-   * - 850 MHz (eco850-12)
-     - stall-eco-3
+     - SIGNOFF PASS
+   * - 850 MHz
+     - the patched base
      - 107 Vt swaps, 0 added, 0 moved
      - 0
      - -105.0 / +10.1 (round), +17.0 (sign-off)
@@ -50,7 +50,7 @@ Status).
      - +1.4
      - 0.6% (374)
      - ``equiv`` against the changed RTL's netlist
-     - SIGNOFF PASS (build/signoff/eco850)
+     - SIGNOFF PASS
 
 Setup and hold of the base are sign-off's (SS and FF, 5% OCV, its own extraction); the "before" figure is the 1.1
 base. The rounds' figures are on the flow's extraction (``eco/extract.tcl``). The base drew 104.0 mW on the

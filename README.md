@@ -8,25 +8,30 @@ mispredicted branch, and a history buffer of old tags is walked on exceptions. A
 readback. The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and our own Tcl hooks, with 160 physical
 predicate registers, 128 flag registers and 15 SRAM macros.
 
-**Release 1.2 (decode stall counters by functional ECO): all three bins gave SIGNOFF PASS on a development build;
-the release run from a clean clone at one commit is still to be made.** The counters went into the routed 1.1 base
-as 976 added cells with no cell moved, and the 800 and 850 MHz revisions were rebuilt from the patched base (runs
-stall-eco-3, eco800-12 and eco850-12, runs/stall-eco.rst). Release 1.1 stays signed off as below, from run
-release-2.
+**Release 1.2 (decode stall counters by functional ECO) is signed off: `make signoff` in one clean clone at commit
+5a98c7d gave SIGNOFF PASS for the 770 MHz base with the change, the 800 MHz and the 850 MHz revision (run
+release-3, runs/release-3.rst).** The counters went into the routed 1.1 base as 976 added cells with no cell moved,
+and the two revisions were rebuilt from the patched base; `make handoff` and `make check-handoff` passed on the three
+bins in the same clone.
 
-![The 770 MHz base of release 1.2 with the added cells marked, run stall-eco-3](runs/stall-eco-base.png)
+![The 770 MHz base of release 1.2 with the added cells marked, run release-3](runs/stall-eco-base.png)
 
-The 770 MHz base of run stall-eco-3: the checkpoint SRAMs on the west edge, the two history columns on the east edge
+The 770 MHz base of run release-3 (`make picture-base12`): the checkpoint SRAMs on the west edge, the two history columns on the east edge
 and the sensor keep-out (dark square) north-east of centre. The cells that the stall counters added are marked in
 green: most sit beside the readback register and the AXI slave at the north-west, the cause flop and its logic
 beside the decode flow control. The timing revisions keep every cell and wire of it in place.
 
 ## Release 1.2
 
-The figures come from a development build at commit dc72e18: its 1.1 base is a copy of release-2's, the patch was
-made by `make base12` (run stall-eco-3, started at b1aab07 with the same patch files), the revisions by `make eco800
-eco850`, and sign-off ran `signoff run signoff/narva_prn.toml -D variant=...` at dc72e18. They are not from one
-clean clone at one commit, and runs/signoff.csv still holds release-2's rows.
+The figures come from run release-3: a clean clone of commit 5a98c7d with an empty build folder, unchanged from
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) to `make handoff check-handoff`. It
+built the 1.1 base from the RTL frozen at 5c20bb8 (its final netlist and DEF matched release-2's checksums), the
+patch, both revisions, the own scripts and the three sign-offs in 3 h 33 min on 8 threads. Every figure equals that
+of the earlier development runs (stall-eco-3, eco800-12, eco850-12). Later commits add the repair after routing
+(`eco/patch_repair.tcl`, runs repair-test-2 and repair-test-3) and records; the repair runs only where the patch check lists a miss,
+and this layout's check lists none. The patch script as changed by those commits (its shared procedures moved to
+`eco/patch_procs.tcl`) gave, on the same 1.1 base, a globally routed patch database byte-identical to release-3's,
+and detailed routing runs the same script; `make signoff` has not been run again at a later commit.
 
 | Target | Specification | 770 MHz base | 800 MHz revision | 850 MHz revision |
 |---|---|---|---|---|
@@ -143,6 +148,7 @@ placed database.
 | `make check-base11` | the rebuilt 1.1 base's final netlist and DEF against release-2's checksums (`check-base11-selftest` changes one byte and must fail) |
 | `make formal-stall-wrap` | the counters' wrap at 2^32, proved with SymbiYosys (`formal-stall-wrap-selftest` must fail) |
 | `make check-chains` | the scan chains of a final layout (`ODB=`) |
+| `make picture-base12` | the picture above, from the patched base's final layout |
 | `make signoff` | builds the three bins from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless every verdict is SIGNOFF PASS |
 | `make eco800`, `make eco850` | the 800 MHz and 850 MHz revisions from the patched base layout (`signoff ... -D variant=eco800` or `eco850` signs each off) |
 | `make eco850-classes` | the base timed at 1.176 ns, every setup endpoint in a class, and the hold buffers on failing paths |
