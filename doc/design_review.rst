@@ -385,16 +385,27 @@ directed cases for them.
      - medium
      - The patch stage ends with setup, hold, slew and capacitance checked
        in both modes at both corners on its own extraction
-       (``eco/patch_check.tcl``), and stops the flow on a miss.
-     - ``eco/patch_check.tcl``; ``signoff`` electrical
-     - see run stall-eco-1
+       (``eco/patch_check.tcl``), which lists every miss. On a slew,
+       capacitance or hold miss ``eco/patch_repair.tcl`` buffers the pin by
+       ``insert_buffer``, routes the change, and the check runs again and
+       must pass; otherwise the flow stops.
+     - ``make patch-repair-selftest`` (the patch without its scan-enable
+       buffers, so that the first check fails on slew); ``signoff``
+       electrical
+     - repair scripted. repair-test-1: the first check failed as intended
+       (76 slew misses, 383.5 ps) and the repair stopped on a naming bug,
+       since fixed; repair-test-2 was cut off while the repair was routed;
+       the full run is repair-test-3 (runs/runs.rst). Release-3's patch
+       check listed no miss, so no repair ran there
    * - W4
      - The resizer's buffering inserted nothing on this layout (RSZ-0075).
      - medium
      - Every buffer of the patch is placed by the patch script: tap buffers,
        port buffers, and hold buffers by ``insert_buffer`` at their loads.
      - the ECO record
-     - 17 tap, 11 port and 150 hold buffers placed (run stall-eco-1)
+     - done: 20 tap, 11 port, 8 scan-enable and 151 hold buffers placed
+       by the patch script (run release-3); the repair's buffers also by
+       ``insert_buffer``
    * - T1
      - A walk that keeps slot 7 of its group G (keep 1) undoes nothing of G.
        The RTL then stops at row G+1, and a walk that undoes nothing reads

@@ -154,6 +154,9 @@ CONFIG[31:28] = 1 (register map revision 1)". The views are build products and a
      - 37.9 / 36.0 mA
      - 39.4 / 37.4 mA
 
+The fast early models read up to 3.4 ps less hold than sign-off at the scan, decode and reorder-buffer inputs and
+up to 5.1 ps less at the write-back inputs: pessimistic for the integrator, and inside the 15 ps limit.
+
 The selftests failed as they must::
 
       func slow setup disp_valid: model 412.1 ps, sign-off 454.9 ps

@@ -146,6 +146,16 @@ What was tried and failed
   at both corners (0 slew and 0 capacitance violations).
 * In stall-eco-3 the output nets of 89 added buffers had been given their cells' names, which stopped Yosys
   reading the final netlist in sign-off's equiv and frozen. A one-off odb script, not committed, renamed them in
-  that database, and the final report and GDS were written again; the patch script now names them apart. Repair of slew after routing, asked
-  for by the review of release 1.1, was not needed on these layouts and is not scripted: the patch check stops the
-  flow on a miss instead.
+  that database, and the final report and GDS were written again; the patch script now names them apart. Repair after routing, asked
+  for by the review of release 1.1, was not needed on these layouts (their patch checks list no miss). It is now
+  scripted (``eco/patch_repair.tcl``): the check lists each slew, capacitance or hold miss, the repair buffers the
+  pin by ``insert_buffer`` and routes the change, and the check must then pass.
+* Run repair-test-1 (``make patch-repair-selftest`` at 0953e3f) built the patch without its scan-enable buffers and
+  routed it (33.4 min at 6 threads, 0 violations). The patch check failed as intended with the 76 slew misses of
+  stall-eco-2 in both modes; the repair then found no pin for its buffer, because it looked pins up by names with
+  bracket escapes, and stopped. The fix (dce8ea8) looks pins up by their exact names and stops when
+  ``insert_buffer`` inserts nothing. Without routing, the fixed repair put two BUFx4 on the two scan enable nets
+  and left no slew or capacitance violation on estimates (setup +17.3 ps, hold +1.4 ps).
+* Run repair-test-2 (dce8ea8) repeated the selftest: the first check again listed 76 misses per mode, the repair
+  inserted the same two buffers and gave 111 nets to the router, and the machine was shut down while they were
+  routed. Run repair-test-3 repeats it.

@@ -83,7 +83,7 @@ The SDC sets no `set_max_transition -clock_path`, so no own clock-slew script is
 
 ## Status
 
-Closed in release 1.2 (development build, see above):
+Closed in release 1.2 (run release-3, see above):
 - the specification of the counters and the revision field (interface specification, Stall counters, Registers,
   Read values, Core reset), written before the RTL; the Walk section now states the RTL's cycles for a walk that
   keeps slot 7 of its group, which the new bench found (doc/design_review.rst, row T1);
@@ -97,32 +97,40 @@ Closed in release 1.2 (development build, see above):
   netlist, and `frozen` holds ports, pins, outline, clock tree and placement with the added sinks and swept ties
   listed;
 - the 800 and 850 MHz revisions rebuilt from the patched base by the release 1.1 round script;
-- `make handoff` and `make check-handoff` on the three 1.2 bins of the development build at 14422cf: the Liberty
-  models agree with sign-off within 8.6 ps at every compared port, and each LEF equals its GDS (1,036 pin
-  rectangles); both selftests failed on their bad inputs. Those MANIFESTs were written before the commit that adds
-  the release line to them;
-- the review findings E1 to E5 and W1, W3 and W4 (doc/design_review.rst); the plan (Stall counters by functional
-  ECO) and the integration notes (Registers, Pins, Scan) describe the change;
+- the release run (W2): one clean clone of 5a98c7d through `make signoff SIGNOFF_ARGS=--record` (runs/signoff.csv),
+  `make check-base11` (the rebuilt 1.1 base's final netlist and DEF equal release-2's checksums), `make handoff` and
+  `make check-handoff` (models within 8.6 ps of sign-off at every compared port, each LEF equal to its GDS with 1,036
+  pin rectangles, both selftests failed on their bad inputs);
+- repair after routing (W3): where the patch check lists a slew, capacitance or hold miss, `eco/patch_repair.tcl`
+  puts a buffer at the pin by `insert_buffer`, routes the change, and the check runs again and must pass; `make
+  patch-repair-selftest` builds the patch without its scan-enable buffers, so that the first check fails on slew;
+- the review findings E1 to E5 and W1 to W4 (doc/design_review.rst); the plan (Stall counters by functional ECO) and
+  the integration notes (Registers, Pins, Scan) describe the change;
 - the 1.1 base is built from the RTL frozen at 5c20bb8, taken from the repository's history; its synthesized
   database equals release-2's bit for bit.
 
 Open:
-- W2: the release 1.2 run, one clean clone at one commit through `make signoff SIGNOFF_ARGS=--record` and `make
-  handoff check-handoff`, has not been made, so runs/signoff.csv holds release-2's rows, the final netlist and DEF of
-  the rebuilt 1.1 base have not yet been compared with release-2's checksums (`make check-base11`) on a clean build,
-  and no hand-off of a release build exists for 1.2;
+- the repair after routing has been seen to work only up to the routing of its first repair: in repair-test-1 the
+  first check failed as intended and the repair stopped on a naming bug (fixed), and repair-test-2 was cut off while
+  the repaired patch was routed. Its full run, repair-test-3, is listed in runs/runs.rst when it has been made. The
+  hold branch of the repair has been run only without routing, on a miss made up for the purpose;
+- `make signoff` at a commit after 5a98c7d: the later commits change the patch stage's scripts (the repair, and its
+  procedures moved to `eco/patch_procs.tcl`), and the patch's globally routed database from the changed scripts is
+  byte-identical to release-3's; run release-4 repeats the release at f85b972 and is listed in runs/runs.rst when it
+  has finished;
 - fast-corner hold is +1.4 ps into checkpoint bank 6's write data (+2.25 ps in release 1.1): the patch rerouted nets
   on that path; it stays at or above zero but the margin shrank;
 - the hold buffers of the patch are counted at 8 ps each, which over-buffers: the new endpoints keep 28 to 59 ps at
   FF after routing;
-- repair of slew or capacitance after routing is not scripted; the patch check stops the flow on a miss instead;
 - CI builds its early flow (through global placement) from the checkout's RTL, not from the frozen 1.1 RTL that the
-  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of 14422cf with
-  an empty HOME in 11.8 min;
+  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of 0953e3f with
+  an empty HOME in 14.4 min (4 threads);
+- the fast early Liberty models read up to 3.4 ps less hold than sign-off at the scan, decode and reorder-buffer
+  inputs and up to 5.1 ps less at the write-back inputs (run release-3): pessimistic, within the hand-off check's
+  limit;
 - from release 1.1, still open: the resize and buffer path of the timing round is not used by a released bin; one
   mutant survives (M1); the flow's own shift timing reads the stock clock-gate views; 756 port-input hold buffers;
-  the fast early Liberty models read 3.1 to 3.3 ps less hold than sign-off at the core scan inputs; the SRAM views
-  are typical-only and count at 2.4 times the specification's SRAM power.
+  the SRAM views are typical-only and count at 2.4 times the specification's SRAM power.
 
 ## Tools
 
