@@ -97,10 +97,30 @@ proc add_buffer {loads master x y reason} {
 }
 
 # SLEW AND CAPACITANCE
-# Misses are grouped by net. The loads that the patch added go behind one
-# BUFx4 at their mean place, which gives the net back its 1.1 loads and one
-# input pin more; a net without patch loads, or whose patch loads are all its
-# loads, has its farther half of loads (from the driver) taken instead.
+# Misses are grouped by net. The loads that the patch added are taken off the
+# net, which gives it back its 1.1 loads and one input pin a buffer more; a
+# net without patch loads, or whose patch loads are all its loads, has its
+# farther half of loads (from the driver) taken instead. The taken loads are
+# split by place into groups of at most REPAIR_GROUP_LOADS (12), halving the
+# longer side of their bounding box each time, and each group goes behind a
+# BUFx4 at its mean place, as the patch gives each chain's run of 11 new
+# flops a scan enable buffer of its own. One buffer for all of a net's taken
+# loads (run repair-test-3: 38 scan enable pins spread over the core behind
+# one BUFx4 beside the AXI slave) met the limit on estimates but missed it
+# by up to 2.5 ps at the farthest pins after routing.
+set group_loads [expr {[info exists ::env(REPAIR_GROUP_LOADS)] ? $::env(REPAIR_GROUP_LOADS) : 12}]
+proc split_by_place {items cap} {
+  if {[llength $items] <= $cap} { return [list $items] }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $cap] \
+    [split_by_place [lrange $sorted $half end] $cap]]
+}
 set limit_nets {}
 foreach miss $misses {
   lassign $miss mode kind corner pin slack
@@ -110,6 +130,53 @@ foreach miss $misses {
   if {$net eq "NULL"} { error "patch repair: $pin is on no net" }
   dict set limit_nets [$net getName] $net
 }
+# Nets near the limit: the repair routes nets again around its buffers, and a
+# rerouted net can end a few ps slower (run repair-test-3: net9872, whose 34
+# scan enable loads include 11 of the patch's, passed the first check and
+# missed by 2.5 ps at 11 pins after the repair rerouted it). So every net
+# that carries patch loads and comes within REPAIR_SLEW_MARGIN (10%) of its
+# slew limit on the routed extraction is treated as a miss: the limit is
+# tightened for the design (OpenSTA takes the tighter of it and Liberty's,
+# and it is set back to the limit read after)
+# and the violators report read as in the patch check.
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 0.1}]
+set near 0
+foreach corner $::env(CORNERS) {
+  sta::redirect_string_begin
+  report_check_types -max_slew -corner $corner
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+-?[0-9.]+\s+-?[0-9.]+\s+\((VIOLATED|MET)\)$} $text -> limit]} {
+    error "patch repair: no slew limit read at $corner"
+  }
+  set tight [expr {$limit * (1.0 - $slew_margin)}]
+  set_max_transition $tight [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || $line eq "max slew"} continue
+    if {[regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin lim value slack verdict]} {
+      error "patch repair: unparsed line in the slew report: $line"
+    }
+    if {$verdict ne "VIOLATED" || ![string match */* $pin]} continue
+    set iterm [db_iterm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [dict exists $limit_nets [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+    set patch_loaded 0
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal] && [dict exists $patch_cells [sta_name [[$load getInst] getName]]]} { set patch_loaded 1 }
+    }
+    if {!$patch_loaded} continue
+    dict set limit_nets [$net getName] $net
+    incr near
+    puts [format "patch repair: net %s within %.0f%% of the slew limit at %s (%s ps of %s)" \
+      [$net getName] [expr {100 * $slew_margin}] $pin $value $limit]
+  }
+  set_max_transition $limit [current_design]
+}
+puts "patch repair: $near patch-loaded nets near the slew limit added"
 dict for {name net} $limit_nets {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} { error "patch repair: net $name has no driving cell pin" }
@@ -136,14 +203,24 @@ dict for {name net} $limit_nets {
     set why "farther [llength $take] of [llength $loads] loads of $name"
   }
   if {![llength $take]} { error "patch repair: net $name misses a limit but has no load to move" }
-  set x 0
-  set y 0
-  foreach iterm $take { lassign [center [$iterm getInst]] cx cy; incr x $cx; incr y $cy }
-  set x [expr {$x / [llength $take]}]
-  set y [expr {$y / [llength $take]}]
-  set pins [lmap iterm $take { pin_object "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  set buffer [add_buffer $pins BUFx4_ASAP7_75t_L $x $y $why]
-  puts "patch repair: $buffer takes the $why"
+  set placed [lmap iterm $take { concat [center [$iterm getInst]] [list $iterm] }]
+  set groups [split_by_place $placed $group_loads]
+  set index 0
+  foreach group $groups {
+    incr index
+    set x 0
+    set y 0
+    foreach item $group { incr x [lindex $item 0]; incr y [lindex $item 1] }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set pins [lmap item $group {
+      set iterm [lindex $item 2]
+      pin_object "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    set reason "[llength $group] $why (group $index of [llength $groups])"
+    set buffer [add_buffer $pins BUFx4_ASAP7_75t_L $x $y $reason]
+    puts "patch repair: $buffer takes $reason"
+  }
 }
 
 # HOLD
