@@ -13,7 +13,8 @@ the plan of release 1.2, the stall counters made by a functional ECO (E1 to
 E5). W1 to W4 come from the review of release 1.1, and T1 from the release
 1.2 testbench. Each finding below is fixed
 in the plan, in the interface specification or in the RTL, or was shown not
-to hold on the RTL. The last row (M1) holds the one mutant that the sign-off
+to hold on the RTL, except W3: the repair after routing is scripted but has
+not passed its selftest, and stays open. The last row (M1) holds the one mutant that the sign-off
 mutant check leaves alive, because no test can see it.
 
 Bench runs are named by their plusargs (``+test=...``), and sign-off checks by
@@ -378,7 +379,8 @@ directed cases for them.
        ``make`` to the recorded runs/signoff.csv.
      - run release-3
      - done: one clone of 5a98c7d, unchanged from ``make signoff`` to the
-       recorded runs/signoff.csv and the hand-off (runs/release-3.rst)
+       recorded runs/signoff.csv and the hand-off (runs/release-3.rst);
+       repeated at f85b972 with the same record (run release-4)
    * - W3
      - A rerouted net can miss sign-off's data slew, as in run
        eco850-resize, and repair after routing was never tried.
@@ -392,11 +394,13 @@ directed cases for them.
      - ``make patch-repair-selftest`` (the patch without its scan-enable
        buffers, so that the first check fails on slew); ``signoff``
        electrical
-     - repair scripted. repair-test-1: the first check failed as intended
-       (76 slew misses, 383.5 ps) and the repair stopped on a naming bug,
-       since fixed; repair-test-2 was cut off while the repair was routed;
-       the full run is repair-test-3 (runs/runs.rst). Release-3's patch
-       check listed no miss, so no repair ran there
+     - open: repair scripted but not seen to pass its selftest.
+       repair-test-1: the repair stopped on a naming bug (fixed);
+       repair-test-2 was cut off; repair-test-3: 11 pins of a net that the
+       repair rerouted missed slew by up to 2.5 ps; repair-test-4 (nets
+       near the limit, groups of 12 loads): 7 router violations left beside
+       the stall counters (runs/stall-eco.rst). The released layouts' patch
+       checks list no miss, so no repair ran there
    * - W4
      - The resizer's buffering inserted nothing on this layout (RSZ-0075).
      - medium

@@ -281,10 +281,11 @@ that until the SRAMs' real power is known.
      - 2.36% / 2.14%
      - 2.45% / 2.22%
 
-The release 1.2 bins (run release-3) gave the same power to 0.1 mW, the
-same drop to 0.01 points (2.44% for VDD at 850 MHz) and, in their hand-off
-views, the same current per rail and the same largest bump currents: 37.0,
-37.9 and 39.4 mA on VDD and 35.2, 36.0 and 37.4 mA on VSS.
+The release 1.2 bins (runs release-3 and release-4) gave the same power to
+0.1 mW, the same drop to 0.01 points (2.44% for VDD at 850 MHz) and, in
+their hand-off views, the same current per rail and the same largest bumps
+and bump currents: 37.0, 37.9 and 39.4 mA on VDD and 35.2, 36.0 and 37.4 mA
+on VSS.
 
 The bump positions in the table are the centres of their feed points, from
 the die origin. The hand-off folder of each bin lists the current at every

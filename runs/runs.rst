@@ -333,11 +333,44 @@ typical-only views are estimates. The records below the table give the cause and
      - `stall-eco <stall-eco.rst>`_
    * - repair-test-2
      - dce8ea8
-     - `make patch-repair-selftest`: patch without scan-enable buffers, check, repair, check again
-     - estimates after repair: 0 slew and capacitance violations
+     - `make patch-repair-selftest`: patch without scan-enable buffers, check, repair, routing of the repair
+     - +17.3 (flow extraction, before the repair)
      - 0
-     - not reached
-     - not reached
-     - repair routing started (946 violations at its first iteration)
-     - cut off: the machine was shut down while the repair was routed; no result. Repeated as repair-test-3
+     - +1.4 (FF, before the repair)
+     - 0
+     - not reached: repair routing started (946 violations at its first iteration)
+     - cut off: the machine was shut down while the repair was routed; no result
+     - `stall-eco <stall-eco.rst>`_
+   * - release-4
+     - f85b972 (one clean clone, unchanged throughout)
+     - release 1.2 again: 1.1 base, patch, two revisions, three sign-offs, hand-off
+     - +17.7, +12.4 and +17.0 at 1.2987, 1.25 and 1.176 ns (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - SIGNOFF PASS on base, eco800 and eco850; runs/signoff.csv byte-identical to release-3's; models within
+       8.6 ps; LEF equals GDS
+     - `release-4 <release-4.rst>`_
+   * - repair-test-3
+     - f85b972 (release-4's clone)
+     - `make patch-repair-selftest`: patch without scan-enable buffers, check, repair, check again
+     - +17.3 (flow extraction, after the repair)
+     - 0
+     - +1.0 (FF, after the repair)
+     - 0
+     - 0 router violations (patch and repair)
+     - FAIL: the first check listed 76 slew misses per mode; after the repair (one buffer per net), 11 pins of a
+       third net, rerouted by the repair, were up to 2.5 ps over the slew limit
+     - `stall-eco <stall-eco.rst>`_
+   * - repair-test-4
+     - repair script after f85b972, on repair-test-3's routed patch
+     - the repair steps only: repair with load groups and nets near the limit, routing, extraction, both checks
+     - +17.3 (estimates before routing)
+     - 0
+     - +1.4 (estimates before routing)
+     - 0
+     - 7 router violations left after 64 iterations (48.2 min, 6 threads): shorts, end-of-line and cut spacing
+       among patch nets beside the stall counters
+     - FAIL: the repair's routing stopped the stage; extraction and the checks after it did not run
      - `stall-eco <stall-eco.rst>`_

@@ -159,3 +159,25 @@ What was tried and failed
 * Run repair-test-2 (dce8ea8) repeated the selftest: the first check again listed 76 misses per mode, the repair
   inserted the same two buffers and gave 111 nets to the router, and the machine was shut down while they were
   routed. Run repair-test-3 repeats it.
+* Run repair-test-3 (``make patch-repair-selftest NUM_CORES=6`` in the clean clone of release-4, f85b972): the patch
+  without its scan-enable buffers routed with 0 violations; the first check listed 76 slew misses in each mode, up
+  to 383.5 ps against 320, on the two scan enable nets net9886 and net9941; the repair put one BUFx4 on each net's
+  patch loads, at their mean place beside the AXI slave, with 0 slew violations on estimates, and routed 111 nets
+  (27.2 min, 0 violations). The check after the repair failed (the make target exits 2): 11 pins over the slew
+  limit by up to 2.5 ps in func (``core.stalls.stall_free[28]`` and ten other counter flops). Those pins are on a
+  third scan enable net, net9872 (34 loads, 11 of them the patch's), which the first check passed at 315.4 ps and
+  which the repair routed again because it ran beside a new buffer. So the repair (after f85b972) now also takes
+  the patch loads of every net that comes within 10% of its slew limit on the routed extraction, and splits taken
+  loads by place into groups of at most 12, each behind a buffer of its own, as the patch gives each chain's run of
+  11 new flops one scan enable buffer.
+* Run repair-test-4 ran the repair steps of the patch recipe (repair, extraction, both checks; the same commands
+  as the Makefile's, by hand) with the changed ``eco/patch_repair.tcl`` on repair-test-3's routed patch, a copy of
+  its ``patched.odb``, first-check miss lists and patch record without the repair rows. The repair added net9872
+  (315.42 ps of 320) to the two listed nets and put four BUFx4 in: two on net9886 (11 loads each), one on net9941,
+  one on net9872; 0 slew violations on estimates, setup +17.3 ps, hold +1.4 ps; 142 nets rerouted.
+  Detailed routing of the repair (6 threads) fell to 7 violations by iteration 34 and kept them to the end, 48.2
+  minutes: three shorts on M2 and M3, three end-of-line keep-out errors on M4 and one V4 cut spacing, all among
+  patch nets at (13 to 16, 102.8 to 105.5) um, beside the stall counters, where the buffer for net9872's group went
+  in at the mean place of the 11 counter flops. The route script stops on any violation, so the repair failed and
+  its extraction and checks did not run. A buffer placed into the densest part of the patch is the likely cause; a
+  place chosen away from the group's mean where the patch is dense has not been tried.

@@ -10,7 +10,8 @@ predicate registers, 128 flag registers and 15 SRAM macros.
 
 **Release 1.2 (decode stall counters by functional ECO) is signed off: `make signoff` in one clean clone at commit
 5a98c7d gave SIGNOFF PASS for the 770 MHz base with the change, the 800 MHz and the 850 MHz revision (run
-release-3, runs/release-3.rst).** The counters went into the routed 1.1 base as 976 added cells with no cell moved,
+release-3, runs/release-3.rst), and did again, with the same recorded figures, at commit f85b972 after the patch
+stage's scripts changed (run release-4, runs/release-4.rst).** The counters went into the routed 1.1 base as 976 added cells with no cell moved,
 and the two revisions were rebuilt from the patched base; `make handoff` and `make check-handoff` passed on the three
 bins in the same clone.
 
@@ -27,11 +28,13 @@ The figures come from run release-3: a clean clone of commit 5a98c7d with an emp
 `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (which wrote runs/signoff.csv) to `make handoff check-handoff`. It
 built the 1.1 base from the RTL frozen at 5c20bb8 (its final netlist and DEF matched release-2's checksums), the
 patch, both revisions, the own scripts and the three sign-offs in 3 h 33 min on 8 threads. Every figure equals that
-of the earlier development runs (stall-eco-3, eco800-12, eco850-12). Later commits add the repair after routing
-(`eco/patch_repair.tcl`, runs repair-test-2 and repair-test-3) and records; the repair runs only where the patch check lists a miss,
-and this layout's check lists none. The patch script as changed by those commits (its shared procedures moved to
-`eco/patch_procs.tcl`) gave, on the same 1.1 base, a globally routed patch database byte-identical to release-3's,
-and detailed routing runs the same script; `make signoff` has not been run again at a later commit.
+of the earlier development runs (stall-eco-3, eco800-12, eco850-12). Commits after 5a98c7d add the repair after
+routing (`eco/patch_repair.tcl`) and move the patch's shared procedures to `eco/patch_procs.tcl`. Run release-4
+repeated the release in a clean clone of f85b972 (`make signoff`, `make handoff`, `make check-handoff` and both
+selftests): three SIGNOFF PASS, and the runs/signoff.csv that it recorded is byte-identical to release-3's. The
+repair runs only where the patch check lists a miss, and this layout's check lists none; its changes after f85b972
+(load groups, nets near the limit) come from its selftest runs repair-test-3 and repair-test-4
+(runs/stall-eco.rst) and have not been through a release run, which would not run them on this layout.
 
 | Target | Specification | 770 MHz base | 800 MHz revision | 850 MHz revision |
 |---|---|---|---|---|
@@ -97,36 +100,38 @@ Closed in release 1.2 (run release-3, see above):
   netlist, and `frozen` holds ports, pins, outline, clock tree and placement with the added sinks and swept ties
   listed;
 - the 800 and 850 MHz revisions rebuilt from the patched base by the release 1.1 round script;
-- the release run (W2): one clean clone of 5a98c7d through `make signoff SIGNOFF_ARGS=--record` (runs/signoff.csv),
+- the release run (W2), repeated at f85b972 after the patch stage's scripts changed (run release-4, same recorded
+  figures): one clean clone of 5a98c7d through `make signoff SIGNOFF_ARGS=--record` (runs/signoff.csv),
   `make check-base11` (the rebuilt 1.1 base's final netlist and DEF equal release-2's checksums), `make handoff` and
   `make check-handoff` (models within 8.6 ps of sign-off at every compared port, each LEF equal to its GDS with 1,036
   pin rectangles, both selftests failed on their bad inputs);
-- repair after routing (W3): where the patch check lists a slew, capacitance or hold miss, `eco/patch_repair.tcl`
-  puts a buffer at the pin by `insert_buffer`, routes the change, and the check runs again and must pass; `make
-  patch-repair-selftest` builds the patch without its scan-enable buffers, so that the first check fails on slew;
-- the review findings E1 to E5 and W1 to W4 (doc/design_review.rst); the plan (Stall counters by functional ECO) and
+- the patch check lists every miss (W3, in part): where it lists a slew, capacitance or hold miss,
+  `eco/patch_repair.tcl` buffers by `insert_buffer`, routes the change, and the check runs again and must pass;
+  `make patch-repair-selftest` builds the patch without its scan-enable buffers, so that the first check fails on
+  slew. The repair itself is open (below);
+- the review findings E1 to E5, W1, W2 and W4 (doc/design_review.rst); the plan (Stall counters by functional ECO) and
   the integration notes (Registers, Pins, Scan) describe the change;
 - the 1.1 base is built from the RTL frozen at 5c20bb8, taken from the repository's history; its synthesized
   database equals release-2's bit for bit.
 
 Open:
-- the repair after routing has been seen to work only up to the routing of its first repair: in repair-test-1 the
-  first check failed as intended and the repair stopped on a naming bug (fixed), and repair-test-2 was cut off while
-  the repaired patch was routed. Its full run, repair-test-3, is listed in runs/runs.rst when it has been made. The
-  hold branch of the repair has been run only without routing, on a miss made up for the purpose;
-- `make signoff` at a commit after 5a98c7d: the later commits change the patch stage's scripts (the repair, and its
-  procedures moved to `eco/patch_procs.tcl`), and the patch's globally routed database from the changed scripts is
-  byte-identical to release-3's; run release-4 repeats the release at f85b972 and is listed in runs/runs.rst when it
-  has finished;
+- the repair after routing has not been seen to pass its selftest, so it is not closed. repair-test-3 (at f85b972):
+  the first check listed the 76 slew misses as intended and the repair routed clean, but 11 pins of a third scan
+  enable net, which the first check passed at 315.4 ps and the repair rerouted, missed the limit by up to 2.5 ps.
+  The repair now also takes nets within 10% of the slew limit and puts at most 12 loads behind each buffer;
+  repair-test-4, those repair steps on repair-test-3's routed patch, met every limit on estimates but left 7 router
+  violations beside the stall counters, where one new buffer went in, and stopped. The hold branch has been run only
+  without routing, on a miss made up for the purpose. The released layouts do not use the repair: their patch check
+  lists no miss;
 - fast-corner hold is +1.4 ps into checkpoint bank 6's write data (+2.25 ps in release 1.1): the patch rerouted nets
   on that path; it stays at or above zero but the margin shrank;
 - the hold buffers of the patch are counted at 8 ps each, which over-buffers: the new endpoints keep 28 to 59 ps at
   FF after routing;
 - CI builds its early flow (through global placement) from the checkout's RTL, not from the frozen 1.1 RTL that the
-  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of 0953e3f with
-  an empty HOME in 14.4 min (4 threads);
+  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of f85b972 with
+  an empty HOME in 17 min (4 threads);
 - the fast early Liberty models read up to 3.4 ps less hold than sign-off at the scan, decode and reorder-buffer
-  inputs and up to 5.1 ps less at the write-back inputs (run release-3): pessimistic, within the hand-off check's
+  inputs and up to 5.1 ps less at the write-back inputs (runs release-3 and release-4): pessimistic, within the hand-off check's
   limit;
 - from release 1.1, still open: the resize and buffer path of the timing round is not used by a released bin; one
   mutant survives (M1); the flow's own shift timing reads the stock clock-gate views; 756 port-input hold buffers;
