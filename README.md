@@ -128,8 +128,8 @@ Open:
 - the hold buffers of the patch are counted at 8 ps each, which over-buffers: the new endpoints keep 28 to 59 ps at
   FF after routing;
 - CI builds its early flow (through global placement) from the checkout's RTL, not from the frozen 1.1 RTL that the
-  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of f85b972 with
-  an empty HOME in 17 min (4 threads);
+  ECO starts from, because a CI clone need not hold the history; `.ci/run` passed in a clean clone of 7088d63 with
+  an empty HOME in 15.3 min (4 threads), as it did at f85b972;
 - the fast early Liberty models read up to 3.4 ps less hold than sign-off at the scan, decode and reorder-buffer
   inputs and up to 5.1 ps less at the write-back inputs (runs release-3 and release-4): pessimistic, within the hand-off check's
   limit;
