@@ -1,8 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 # OUTLINE
-# standard builds the bins of release 1.2. OUTLINE=compact builds the
-# derivative of release 1.3 from the same netlist, in a work folder of its own.
+# standard builds the three bins of the standard outline. OUTLINE=compact
+# builds the two compact bins from the same netlist, in a work folder of its own.
 OUTLINE ?= standard
 export OUTLINE
 include flow/outline_$(OUTLINE).mk
@@ -54,52 +54,24 @@ synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 
-# The changed RTL's netlist, files.synth of the release 1.2 bins and of the
-# compact derivative. It is kept in the standard work folder.
-SYNTH12_HOME = $(if $(filter compact,$(OUTLINE)),$(STANDARD_HOME),$(WORK_HOME))
-SYNTH12 = $(SYNTH12_HOME)/results/asap7/narva_prn/synth12/1_2_yosys.v
-SYNTH12_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(SYNTH12_HOME) FLOW_VARIANT=synth12 OUTLINE=standard
-
-# The 770 MHz layout of release 1.1 is the start of the functional ECO, so it
-# is built from the RTL as frozen at 5c20bb8, taken from the repository's
-# history. Synthesis runs in a folder where that RTL sits at rtl/, as it did,
-# so the netlist and database equal release 1.1's, source names included.
-# BASE_RTL=checkout builds the same flow from the RTL of the checkout instead,
-# as CI does, since a CI checkout need not hold the history.
-BASE_RTL ?= frozen
-FROZEN_COMMIT = 5c20bb8
-FROZEN_DIR = $(abspath build/frozen-1.1)
+# The netlist of every bin (files.synth) is synthesized once from the RTL of the
+# checkout, in the standard work folder; the compact outline copies it.
+SYNTH_HOME ?= $(if $(filter compact,$(OUTLINE)),$(STANDARD_HOME),$(WORK_HOME))
+SYNTH_RESULTS = $(SYNTH_HOME)/results/asap7/narva_prn/base
+NETLIST = $(SYNTH_RESULTS)/1_2_yosys.v
 
 ifeq ($(OUTLINE),compact)
-# The derivative is placed and routed from the netlist of the 1.2 bins, copied.
-$(RESULTS)/1_synth.odb: $(SYNTH12)
+$(SYNTH_RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_SDC)
+	$(MAKE) --no-print-directory OUTLINE=standard WORK_HOME=$(SYNTH_HOME) synth
+
+$(RESULTS)/1_synth.odb: $(SYNTH_RESULTS)/1_synth.odb
 	mkdir -p $(RESULTS)
-	cd $(dir $(SYNTH12)) && cp 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json $(abspath $(RESULTS))/
-else ifeq ($(BASE_RTL),frozen)
-$(RESULTS)/1_synth.odb: $(FLOW_SDC)
-	@git rev-parse -q --verify "$(FROZEN_COMMIT)^{commit}" > /dev/null || \
-	  { echo "synth: commit $(FROZEN_COMMIT) is not in this clone; the 1.1 base needs the full history"; exit 1; }
-	rm -rf $(FROZEN_DIR)
-	mkdir -p $(FROZEN_DIR)
-	git archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
-	ln -s $(abspath flow) $(FROZEN_DIR)/flow
-	ln -s $(abspath constraints) $(FROZEN_DIR)/constraints
-	cd $(FROZEN_DIR) && $(FROZEN_ORFS) clean_synth
-	cd $(FROZEN_DIR) && $(FROZEN_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	cd $(SYNTH_RESULTS) && cp 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc clock_period.txt mem.json $(abspath $(RESULTS))/
 else
 $(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_SDC)
 	$(ORFS) clean_synth
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 endif
-FROZEN_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	WORK_HOME=$(abspath $(WORK_HOME))
-
-.PHONY: synth12
-synth12: $(SYNTH12)
-$(SYNTH12): $(VERILOG_FILES) $(FLOW_SDC)
-	$(SYNTH12_ORFS) clean_synth
-	$(SYNTH12_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	$(ORFS) clean_floorplan
@@ -141,16 +113,15 @@ ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/route_round.tcl eco/apply_
 
 # LAST VIOLATIONS
 # Mesh vias whose cuts stand outside their metal are removed first
-# (eco/grid_vias.tcl). The compact layout is then checked for setup, hold, slew and capacitance in
-# both modes at both corners on its own extraction (eco/patch_check.tcl), as
-# the patch is, and every register clock pin for 60 ps at the slow corner
+# (eco/grid_vias.tcl). The layout is then checked for setup, hold, slew and capacitance in
+# both modes at both corners on its own extraction (eco/patch_check.tcl),
+# and every register clock pin for 60 ps at the slow corner
 # (sign-off holds them to 60 ps at TT). Where a check lists a miss,
 # eco/patch_repair.tcl buffers it on the routed database (every net gives its
 # farther loads to buffers, a group more than 30 um from its driver gets its
 # buffer halfway along, and a slow clock pin a tree buffer of its own), and
 # both checks run again and must pass; otherwise the closed layout is removed,
 # so that no later stage starts from it.
-ifeq ($(OUTLINE),compact)
 ECO_INPUTS += eco/grid_vias.tcl eco/patch_check.tcl eco/patch_repair.tcl eco/patch_procs.tcl eco/spef_drop.py
 define layout_repair
 	$(ECO) RUN_LOG_NAME_STEM=5_2_grid_vias ODB_FILE=$@ ECO_OUTPUT=$@ run RUN_SCRIPT=eco/grid_vias.tcl || { rm -f $@; exit 1; }
@@ -176,7 +147,6 @@ define layout_repair
 	done; \
 	cp $(RESULTS)/5_2_repaired.odb $@ && cp $(RESULTS)/5_2_repaired.spef $(RESULTS)/5_2_route.spef
 endef
-endif
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(ECO_INPUTS) $(FLOW_SDC)
 	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_drt ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef run RUN_SCRIPT=eco/extract.tcl
@@ -196,93 +166,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_2_route.odb $(FINAL_INPUTS)
 	$(ORFS) clean_finish
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# FUNCTIONAL ECO: STALL COUNTERS
-# The counters of release 1.2 go into the routed 1.1 base as added cells. The
-# patch (eco/stall_patch.v) is synthesized alone with the flow's cells, its
-# taps are found in the start netlist by logic function, and it is placed
-# beside its taps with every other cell locked, buffered for hold and routed
-# incrementally. The routed patch is then checked for setup, hold, slew and
-# capacitance on its own extraction, in both modes at both corners.
-PATCH_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base12
-PATCH_LOGS = $(WORK_HOME)/logs/asap7/narva_prn/base12
-PATCH_ORFS = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base12 ECO_FILL=1
-PATCH_INPUTS = eco/stall_patch.v eco/patch_synth.tcl eco/patch_plan.py eco/patch_insert.tcl eco/patch_check.tcl \
-	eco/patch_procs.tcl eco/patch_repair.tcl eco/spef_drop.py eco/route_round.tcl eco/extract.tcl eco/report.tcl scripts/netlist_sim.py $(FLOW_SDC)
-LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-PATCH_LIBERTY = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) $(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*)
-.PHONY: base12
-base12: $(PATCH_RESULTS)/6_final.gds
-
-# The 770 MHz bin: the patched 1.1 base, or the compact layout itself.
-BIN_RESULTS = $(if $(filter compact,$(OUTLINE)),$(RESULTS),$(PATCH_RESULTS))
-
-# The patch in a results folder ($(1)) with its flow command ($(2)) and any
-# further settings of the insertion ($(3)), its logs in $(4). The routed patch is checked in
-# both modes at both corners; where a check lists misses, eco/patch_repair.tcl
-# mends them on the routed database and both checks run again, and must pass.
-# checked.txt names the database that passed ("patched" or "repaired").
-define patch_recipe
-	mkdir -p $(1) $(4)
-	PATCH_DIR=$(1) PATCH_PERIOD_PS=1298.7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  SCRIPTS_DIR=$(FLOW_HOME)/scripts SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	  yosys -q -l $(4)/patch_synth.log -c eco/patch_synth.tcl
-	$(PYTHON_EXE) eco/patch_plan.py --patch $(1)/patch.v --start $(RESULTS)/6_final.v --changed $(SYNTH12) \
-	  --liberty $(PATCH_LIBERTY) --out $(1)/patch_plan.tcl | tee $(4)/patch_plan.log
-	$(2) RUN_LOG_NAME_STEM=patch_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
-	  SPEF_FILE=$(1)/start.spef run RUN_SCRIPT=eco/extract.tcl
-	$(ROUTE_WAIT) $(2) RUN_LOG_NAME_STEM=patch_insert ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(1)/start.spef \
-	  PATCH_PLAN=$(1)/patch_plan.tcl PATCH_REPORT=$(1)/patch_record.tsv $(3) \
-	  ECO_OUTPUT=$(1)/patched.odb run RUN_SCRIPT=eco/patch_insert.tcl
-	$(2) RUN_LOG_NAME_STEM=patch_extract_1 ODB_FILE=$(1)/patched.odb \
-	  SPEF_FILE=$(1)/patched.spef run RUN_SCRIPT=eco/extract.tcl
-	rm -f $(1)/checked.txt $(1)/misses_*.tsv
-	missed=0; for mode in func shift; do \
-	  $(2) RUN_LOG_NAME_STEM=patch_check_$$mode ECO_MODE=$$mode ECO_MISSES=$(1)/misses_$$mode.tsv \
-	    ODB_FILE=$(1)/patched.odb SPEF_FILE=$(1)/patched.spef run RUN_SCRIPT=eco/patch_check.tcl || missed=1; \
-	  test -f $(1)/misses_$$mode.tsv || exit 1; \
-	done; \
-	if [ $$missed = 0 ]; then echo patched > $(1)/checked.txt; exit 0; fi; \
-	$(ROUTE_WAIT) $(2) RUN_LOG_NAME_STEM=patch_repair ODB_FILE=$(1)/patched.odb SPEF_FILE=$(1)/patched.spef \
-	  ECO_MISSES="$(1)/misses_func.tsv $(1)/misses_shift.tsv" PATCH_REPORT=$(1)/patch_record.tsv \
-	  ECO_OUTPUT=$(1)/repaired.odb run RUN_SCRIPT=eco/patch_repair.tcl || exit 1; \
-	$(2) RUN_LOG_NAME_STEM=patch_extract_2 ODB_FILE=$(1)/repaired.odb \
-	  SPEF_FILE=$(1)/repaired.spef run RUN_SCRIPT=eco/extract.tcl || exit 1; \
-	for mode in func shift; do \
-	  $(2) RUN_LOG_NAME_STEM=patch_check_repaired_$$mode ECO_MODE=$$mode \
-	    ECO_MISSES=$(1)/misses_repaired_$$mode.tsv ODB_FILE=$(1)/repaired.odb SPEF_FILE=$(1)/repaired.spef \
-	    run RUN_SCRIPT=eco/patch_check.tcl || exit 1; \
-	done; \
-	echo repaired > $(1)/checked.txt
-	$(2) RUN_LOG_NAME_STEM=patch_report ECO_MODE=func ODB_FILE=$(1)/$$(cat $(1)/checked.txt).odb \
-	  SPEF_FILE=$(1)/$$(cat $(1)/checked.txt).spef SDC_OUTPUT=$(1)/6_1_fill.sdc run RUN_SCRIPT=eco/report.tcl
-	cp $(1)/6_1_fill.sdc $(1)/6_final.sdc
-	cp $(1)/$$(cat $(1)/checked.txt).odb $(1)/6_1_fill.odb
-endef
-
-$(PATCH_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
-	$(call patch_recipe,$(PATCH_RESULTS),$(PATCH_ORFS),,$(PATCH_LOGS))
-
-$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
-	$(PATCH_ORFS) do-6_report do-gds
-
-# Self-test of the repair after routing: the same patch without its scan
-# enable buffers, in a flow variant of its own, must fail the first check on
-# slew (as the patch's second routing did, 76 pins at 383.5 ps against 320),
-# be mended by eco/patch_repair.tcl and pass both checks after it. Not part of
-# signoff or ci: it routes the patch twice (about an hour on 8 threads).
-REPAIR_TEST_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/base12_repair_test
-REPAIR_TEST_LOGS = $(WORK_HOME)/logs/asap7/narva_prn/base12_repair_test
-.PHONY: patch-repair-selftest
-patch-repair-selftest: $(RESULTS)/6_final.gds $(SYNTH12) $(PATCH_INPUTS)
-	$(call patch_recipe,$(REPAIR_TEST_RESULTS),$(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=base12_repair_test ECO_FILL=1,PATCH_SELFTEST_SKIP=scan_enable_buffers,$(REPAIR_TEST_LOGS))
-	test "$$(cat $(REPAIR_TEST_RESULTS)/checked.txt)" = repaired
-	grep -q "^func	slew	" $(REPAIR_TEST_RESULTS)/misses_func.tsv
-	grep -c "^repair	" $(REPAIR_TEST_RESULTS)/patch_record.tsv
-	@echo "patch-repair-selftest: PASS (the first check listed slew misses, the repaired patch passed both checks)"
-
 # 800 MHZ REVISION
-# Timing ECO rounds on the final 770 MHz layout (of release 1.2, or of the
-# compact derivative with OUTLINE=compact), in a flow variant of its own,
+# Timing ECO rounds on the final 770 MHz layout (of the standard outline, or
+# of the compact one with OUTLINE=compact), in a flow variant of its own,
 # with the core clock at 1250 ps. A round of Vt swaps keeps every cell and
 # wire in place. The final report and the GDS are then written as usual.
 ECO800 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250 ECO_SETUP_MARGIN=10 ECO_FILL=1
@@ -290,15 +176,15 @@ ECO800_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco800
 .PHONY: eco800
 eco800: $(ECO800_RESULTS)/6_final.gds
 
-$(ECO800_RESULTS)/6_1_fill.odb: $(BIN_RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+$(ECO800_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
 	mkdir -p $(ECO800_RESULTS)
 	rm -f $(ECO800_RESULTS)/round_1.swaps
-	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_0 ODB_FILE=$(BIN_RESULTS)/6_final.odb \
+	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
-	$(ROUTE_WAIT) $(ECO800) RUN_LOG_NAME_STEM=eco800_round_1 ECO_MODE=func ODB_FILE=$(BIN_RESULTS)/6_final.odb \
+	$(ROUTE_WAIT) $(ECO800) RUN_LOG_NAME_STEM=eco800_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO800_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
 	if [ -f $(ECO800_RESULTS)/round_1.swaps ]; then \
-	  $(ECO800) RUN_LOG_NAME_STEM=eco800_swaps_1 ODB_FILE=$(BIN_RESULTS)/6_final.odb SWAP_FILE=$(ECO800_RESULTS)/round_1.swaps \
+	  $(ECO800) RUN_LOG_NAME_STEM=eco800_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO800_RESULTS)/round_1.swaps \
 	    ECO_OUTPUT=$(ECO800_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
 	fi
 	$(ECO800) RUN_LOG_NAME_STEM=eco800_extract_1 ODB_FILE=$(ECO800_RESULTS)/round_1.odb \
@@ -317,7 +203,7 @@ ECO800_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco800 CORE_PE
 .PHONY: eco800-record
 eco800-record: $(ECO800_RESULTS)/6_final.gds
 	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_before RECORD_LABEL=before \
-	  ODB_FILE=$(BIN_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_0.spef
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_0.spef
 	$(ECO800_RECORD) RUN_LOG_NAME_STEM=eco800_record_after RECORD_LABEL=after \
 	  ODB_FILE=$(ECO800_RESULTS)/6_final.odb SPEF_FILE=$(ECO800_RESULTS)/round_1.spef
 	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco800/eco800_round_1.log
@@ -330,15 +216,15 @@ ECO850_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco850
 .PHONY: eco850
 eco850: $(ECO850_RESULTS)/6_final.gds
 
-$(ECO850_RESULTS)/6_1_fill.odb: $(PATCH_RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
+$(ECO850_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.gds $(ECO_INPUTS) $(FLOW_SDC)
 	mkdir -p $(ECO850_RESULTS)
 	rm -f $(ECO850_RESULTS)/round_1.swaps
-	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_0 ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_0 ODB_FILE=$(RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef run RUN_SCRIPT=eco/extract.tcl
-	$(ROUTE_WAIT) $(ECO850) RUN_LOG_NAME_STEM=eco850_round_1 ECO_MODE=func ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
+	$(ROUTE_WAIT) $(ECO850) RUN_LOG_NAME_STEM=eco850_round_1 ECO_MODE=func ODB_FILE=$(RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/timing_round.tcl
 	if [ -f $(ECO850_RESULTS)/round_1.swaps ]; then \
-	  $(ECO850) RUN_LOG_NAME_STEM=eco850_swaps_1 ODB_FILE=$(PATCH_RESULTS)/6_final.odb SWAP_FILE=$(ECO850_RESULTS)/round_1.swaps \
+	  $(ECO850) RUN_LOG_NAME_STEM=eco850_swaps_1 ODB_FILE=$(RESULTS)/6_final.odb SWAP_FILE=$(ECO850_RESULTS)/round_1.swaps \
 	    ECO_OUTPUT=$(ECO850_RESULTS)/round_1.odb run RUN_SCRIPT=eco/apply_swaps.tcl; \
 	fi
 	$(ECO850) RUN_LOG_NAME_STEM=eco850_extract_1 ODB_FILE=$(ECO850_RESULTS)/round_1.odb \
@@ -355,9 +241,9 @@ $(ECO850_RESULTS)/6_final.gds: $(ECO850_RESULTS)/6_1_fill.odb $(FINAL_INPUTS)
 # every setup endpoint in a class, and the hold buffers on failing paths.
 .PHONY: eco850-classes
 eco850-classes: $(ECO850_RESULTS)/6_1_fill.odb
-	ODB_FILE=$(PATCH_RESULTS)/6_final.odb HOLD_CLASS_FILE=$(ECO850_RESULTS)/hold_classes_0.tsv \
+	ODB_FILE=$(RESULTS)/6_final.odb HOLD_CLASS_FILE=$(ECO850_RESULTS)/hold_classes_0.tsv \
 	  openroad -no_init -no_splash -exit scripts/hold_classes.tcl
-	$(ECO850) RUN_LOG_NAME_STEM=eco850_endpoints_0 ODB_FILE=$(PATCH_RESULTS)/6_final.odb \
+	$(ECO850) RUN_LOG_NAME_STEM=eco850_endpoints_0 ODB_FILE=$(RESULTS)/6_final.odb \
 	  SPEF_FILE=$(ECO850_RESULTS)/round_0.spef ENDPOINT_FILE=$(abspath $(ECO850_RESULTS))/endpoints_0.txt \
 	  ENDPOINT_SLACK_MAX=100000 HOLD_CLASS_FILE=$(abspath $(ECO850_RESULTS))/hold_classes_0.tsv \
 	  run RUN_SCRIPT=eco/endpoints.tcl
@@ -370,7 +256,7 @@ ECO850_RECORD = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PE
 .PHONY: eco850-record
 eco850-record: $(ECO850_RESULTS)/6_final.gds
 	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_before RECORD_LABEL=before \
-	  ODB_FILE=$(PATCH_RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_0.spef
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_0.spef
 	$(ECO850_RECORD) RUN_LOG_NAME_STEM=eco850_record_after RECORD_LABEL=after \
 	  ODB_FILE=$(ECO850_RESULTS)/6_final.odb SPEF_FILE=$(ECO850_RESULTS)/round_1.spef
 	grep -h '^ECO cells' $(WORK_HOME)/logs/asap7/narva_prn/eco850/eco850_round_1.log
@@ -380,16 +266,6 @@ PICTURE_ODB ?= $(RESULTS)/3_place.odb
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png PICTURE_WIDTH=800 \
 		openroad -no_splash -gui -exit scripts/layout_picture.tcl
-
-# The 770 MHz base of release 1.2 with the cells that the stall counters added
-# marked: the patch's own cells, the counters, the cause flop and the 22
-# readback and read data bits that return.
-PICTURE12_BITS = 14 15 22 24 25 26 27 28 29 30 31
-PICTURE12_CELLS = stall_patch_* core.stalls.* core.admission.stall_other_cause* \
-	$(foreach bit,$(PICTURE12_BITS),core.readback.readback_data*$(bit)* axi_slave.axi_rdata*$(bit)*)
-picture-base12:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PATCH_RESULTS)/6_final.odb PICTURE_PNG=runs/stall-eco-base.png \
-		PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="$(PICTURE12_CELLS)" openroad -no_splash -gui -exit scripts/layout_picture.tcl
 
 # CHECKS
 # Metrics reports cost time at every stage and CI reads none of them.
@@ -403,14 +279,15 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	$(CI_CHECK) RUN_LOG_NAME_STEM=ci_shift ODB_FILE=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=constraints/shift.sdc
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
 
-# Both outlines through global placement side by side, each in its own work
-# folder with its own log, shown when both have ended.
+# Synthesis first, then both outlines through global placement side by side,
+# each in its own work folder with its own log, shown when both have ended.
 CI_COMPACT_HOME = build/ci-compact
 .PHONY: ci-flows
-ci-flows:
+ci-flows: $(RESULTS)/1_synth.odb
 	mkdir -p build
 	$(MAKE) --no-print-directory ci-flow > build/ci-standard.log 2>&1 & standard=$$!; \
-	$(MAKE) --no-print-directory OUTLINE=compact WORK_HOME=$(CI_COMPACT_HOME) ci-flow > build/ci-compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory OUTLINE=compact WORK_HOME=$(CI_COMPACT_HOME) SYNTH_HOME=$(WORK_HOME) ci-flow \
+	  > build/ci-compact.log 2>&1 & compact=$$!; \
 	wait $$standard; standard_status=$$?; wait $$compact; compact_status=$$?; \
 	cat build/ci-standard.log build/ci-compact.log; \
 	echo "ci-flows: standard outline exit $$standard_status, compact outline exit $$compact_status"; \
@@ -500,7 +377,7 @@ formal-stall-wrap-selftest:
 # FINAL LAYOUT
 # The keep-out and the SLVT share, read from the GDS. The selftest target
 # shows that the check fails on a small layout that breaks each rule.
-FINAL_GDS ?= $(PATCH_RESULTS)/6_final.gds
+FINAL_GDS ?= $(RESULTS)/6_final.gds
 .PHONY: check-final check-final-selftest
 check-final:
 	$(PYTHON_EXE) scripts/check_final.py $(FINAL_GDS) --top narva_prn --core $(CORE_AREA)
@@ -526,8 +403,7 @@ SIGNOFF_ECO850_OUT ?= build/signoff/eco850
 .PHONY: handoff handoff-base handoff-eco800 handoff-eco850 power-model-base power-model-eco800 power-model-eco850
 .PHONY: handoff-compact handoff-compact800 power-model-compact power-model-compact800
 handoff: handoff-base handoff-eco800 handoff-eco850 handoff-compact handoff-compact800
-RELEASE12 = release 1.2: stall counters STALL_FREE and STALL_OTHER, CONFIG[31:28] = 1 (register map revision 1)
-RELEASE13 = release 1.3: the release 1.2 netlist placed and routed again in the compact outline
+RELEASE = release 1.4: one netlist of the checkout's RTL (stall counters, CONFIG[31:28] = 1, flush points compared by position), placed and routed in each outline
 STANDARD_OUTLINE = standard outline: die 169.884 x 130.680 um, core 165.564 x 126.360 um from (2.160, 2.160)
 COMPACT_OUTLINE = compact outline: die 135.864 x 130.680 um, core 131.544 x 126.360 um from (2.160, 2.160)
 
@@ -569,33 +445,33 @@ define handoff_manifest
 	} > $(2)/MANIFEST
 endef
 
-handoff-base: $(PATCH_RESULTS)/6_final.gds
-	$(call handoff_views,$(PATCH_RESULTS),$(HANDOFF_DIR)/base,FLOW_VARIANT=base12)
+handoff-base: $(RESULTS)/6_final.gds
+	$(call handoff_views,$(RESULTS),$(HANDOFF_DIR)/base,)
 	$(MAKE) --no-print-directory power-model-base
-	$(call handoff_manifest,$(PATCH_RESULTS),$(HANDOFF_DIR)/base,$(RELEASE12),$(STANDARD_OUTLINE))
+	$(call handoff_manifest,$(RESULTS),$(HANDOFF_DIR)/base,$(RELEASE),$(STANDARD_OUTLINE))
 
 handoff-eco800: $(ECO800_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
 	$(MAKE) --no-print-directory power-model-eco800
-	$(call handoff_manifest,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(RELEASE12),$(STANDARD_OUTLINE))
+	$(call handoff_manifest,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(RELEASE),$(STANDARD_OUTLINE))
 
 handoff-eco850: $(ECO850_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850,FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176)
 	$(MAKE) --no-print-directory power-model-eco850
-	$(call handoff_manifest,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850,$(RELEASE12),$(STANDARD_OUTLINE))
+	$(call handoff_manifest,$(ECO850_RESULTS),$(HANDOFF_DIR)/eco850,$(RELEASE),$(STANDARD_OUTLINE))
 
 handoff-compact:
 	$(COMPACT_MAKE) final
 	$(call handoff_views,$(COMPACT_RESULTS)/base,$(HANDOFF_DIR)/compact,OUTLINE=compact WORK_HOME=$(COMPACT_HOME))
 	$(MAKE) --no-print-directory power-model-compact
-	$(call handoff_manifest,$(COMPACT_RESULTS)/base,$(HANDOFF_DIR)/compact,$(RELEASE13),$(COMPACT_OUTLINE))
+	$(call handoff_manifest,$(COMPACT_RESULTS)/base,$(HANDOFF_DIR)/compact,$(RELEASE),$(COMPACT_OUTLINE))
 
 handoff-compact800:
 	$(COMPACT_MAKE) eco800
 	$(call handoff_views,$(COMPACT_RESULTS)/eco800,$(HANDOFF_DIR)/compact800,\
 	  OUTLINE=compact WORK_HOME=$(COMPACT_HOME) FLOW_VARIANT=eco800 CORE_PERIOD_PS=1250)
 	$(MAKE) --no-print-directory power-model-compact800
-	$(call handoff_manifest,$(COMPACT_RESULTS)/eco800,$(HANDOFF_DIR)/compact800,$(RELEASE13),$(COMPACT_OUTLINE))
+	$(call handoff_manifest,$(COMPACT_RESULTS)/eco800,$(HANDOFF_DIR)/compact800,$(RELEASE),$(COMPACT_OUTLINE))
 
 # The power model needs the bin's sign-off run with power and ir, and fails
 # where that run's power check did not pass.
@@ -645,8 +521,7 @@ define check_handoff
 endef
 
 check-handoff-base:
-	$(call check_handoff,$(PATCH_RESULTS),$(HANDOFF_DIR)/base,$(SIGNOFF_OUT),$(CHECK_HANDOFF_DIR)/base,\
-	  FLOW_VARIANT=base12)
+	$(call check_handoff,$(RESULTS),$(HANDOFF_DIR)/base,$(SIGNOFF_OUT),$(CHECK_HANDOFF_DIR)/base,)
 
 check-handoff-eco800:
 	$(call check_handoff,$(ECO800_RESULTS),$(HANDOFF_DIR)/eco800,$(SIGNOFF_ECO800_OUT),$(CHECK_HANDOFF_DIR)/eco800,\
@@ -669,7 +544,7 @@ check-handoff-selftest:
 	rm -rf build/selftest/handoff
 	mkdir -p build/selftest/handoff
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=slow RUN_LOG_NAME_STEM=check_handoff_selftest \
-	  ODB_FILE=$(PATCH_RESULTS)/6_final.odb SPEF_FILE=$(abspath $(HANDOFF_DIR))/base/narva_prn.spef CHECK_MODE=func \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(abspath $(HANDOFF_DIR))/base/narva_prn.spef CHECK_MODE=func \
 	  CHECK_DIR=$(abspath build/selftest/handoff) run RUN_SCRIPT=scripts/check_liberty_model.tcl
 	$(PYTHON_EXE) tests/cases/shifted_liberty_arc.py $(HANDOFF_DIR)/base/narva_prn_func_slow_late.lib \
 	  build/selftest/handoff/shifted_late.lib --pin $(SELFTEST_PORT) --ps 50
@@ -705,35 +580,19 @@ check-lef-gds-selftest:
 	cat build/selftest/lef-gds/moved.log
 	grep -q "pin $(SELFTEST_PORT): LEF [A-Z0-9]* RECT .* has no GDS pin shape" build/selftest/lef-gds/moved.log
 
-# RELEASE 1.1 BASE CHECK
-# The 1.1 base rebuilt as the ECO's start must equal release 1.1's final
-# netlist and DEF (run release-2). The selftest changes one byte of a copy.
-BASE11_SUMS = eco/base11.sha256
-.PHONY: check-base11 check-base11-selftest
-check-base11:
-	cd $(RESULTS) && sha256sum -c $(abspath $(BASE11_SUMS))
-
-check-base11-selftest:
-	rm -rf build/selftest/base11
-	mkdir -p build/selftest/base11
-	cp $(RESULTS)/6_final.v $(RESULTS)/6_final.def build/selftest/base11/
-	printf ' ' >> build/selftest/base11/6_final.def
-	! (cd build/selftest/base11 && sha256sum -c $(abspath $(BASE11_SUMS)))
-
 # SIGN-OFF
 # Rebuilds the three bins from the checkout, then runs every own script on each
 # final layout and the full sign-off of each bin. It fails at the end if a
 # script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff
-signoff: $(PATCH_RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory formal-stall-wrap || failed="$$failed formal-stall-wrap"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory check-base11 || failed="$$failed check-base11"; \
 	for bin in base eco800 eco850; do \
-	  results=$(WORK_HOME)/results/asap7/narva_prn/$$([ $$bin = base ] && echo base12 || echo $$bin); \
+	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
 	  echo "make signoff: own scripts on the $$bin layout"; \
 	  $(MAKE) --no-print-directory check-chains ODB=$$results/6_final.odb || failed="$$failed check-chains:$$bin"; \
 	  $(MAKE) --no-print-directory scan-sim SCAN_ODB=$$results/6_final.odb SCAN_SIM_DIR=build/scan-sim/$$bin \
@@ -752,8 +611,8 @@ signoff: $(PATCH_RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RES
 	echo "make signoff: PASS"
 
 # COMPACT DERIVATIVE
-# The two bins of release 1.3 in their own work folder: the 770 MHz layout
-# closed in place and route from the 1.2 netlist, and its 800 MHz revision by
+# The two compact bins in their own work folder: the 770 MHz layout closed in
+# place and route from the standard outline's netlist, and its 800 MHz revision by
 # the same round script. signoff-compact rebuilds both, runs the own scripts on
 # each and the full sign-off of each, and fails at the end as signoff does.
 SIGNOFF_COMPACT_OUT ?= build/signoff/compact

@@ -119,7 +119,10 @@ module prn_recovery_control (
   // (a < b), (a < head) and (b < head) have odd parity.
   wire group_before = (flush_group < target_row) ^ (flush_group < group_head) ^ (target_row < group_head);
   wire same_group = flush_group == target_row;
-  wire flush_older = group_before | (same_group & (flush_first < target_first));
+  // Slot 8 of a group is slot 0 of the next one (specification, Flush): a flush that keeps slot 7 of the group just
+  // before a keep-0 target names the target's own position and is not older.
+  wire same_position = (flush_first == 4'd8) & (target_first == 4'd0) & (flush_group + 6'd1 == target_row);
+  wire flush_older = (group_before | (same_group & (flush_first < target_first))) & ~same_position;
   wire extend = flush_request & recovery_active & flush_in_flight & flush_older;
 
   assign squash = start;

@@ -24,10 +24,11 @@ figure = "period_ns"
 max = 1.176
 
 # ECO LIMITS
-# Timing ECO rounds on the routed 770 MHz layout of release 1.2: sizing, Vt swaps and buffers. The netlist, macros,
-# pins, power grid and clock tree stay as they are, and at most 3% of the 1.1 base's 61,730 standard cells move.
+# Timing ECO rounds on the routed 770 MHz layout of the standard outline: sizing, Vt swaps and buffers. The netlist,
+# macros, pins, power grid and clock tree stay as they are, and at most 1,851 standard cells move, fewer than 3% of
+# the layout's cells.
 [frozen]
-start = "build/narva_prn/results/asap7/narva_prn/base12/6_final.odb"
+start = "build/narva_prn/results/asap7/narva_prn/base/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]

@@ -9,16 +9,15 @@ patience = 4
 related_clocks = [["clk_core", "clk_axi"]]
 
 # VARIANTS
-# base is the 770 MHz layout of release 1.2, the 1.1 base with the stall counters added by a functional ECO; eco800
-# and eco850 are the 800 and 850 MHz revisions made from it by timing ECO rounds. compact is the derivative of release
-# 1.3, the same netlist placed and routed in 80% of the die area, and compact800 its 800 MHz revision. All five are
-# compared with the netlist of the changed RTL. The outline goals and the power feed points follow the outline, so
-# each variant's file includes those of its own outline.
+# base is the 770 MHz layout of the standard outline; eco800 and eco850 are the 800 and 850 MHz revisions made from it
+# by timing ECO rounds. compact is the same netlist placed and routed in 80% of the die area, and compact800 its
+# 800 MHz revision. All five are compared with the one netlist synthesized from the RTL. The outline goals and the
+# power feed points follow the outline, so each variant's file includes those of its own outline.
 [vars]
 variant = "base"
 
 [files]
-synth = "build/narva_prn/results/asap7/narva_prn/synth12/1_2_yosys.v"
+synth = "build/narva_prn/results/asap7/narva_prn/base/1_2_yosys.v"
 
 # WRITEBACK VISIBILITY
 # A writeback in cycle w is seen by groups leaving in w+2 or later and by none before (specification, Ready bits

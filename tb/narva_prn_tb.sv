@@ -1302,6 +1302,25 @@ module narva_prn_tb;
   localparam int SECOND_OLDER_RESTORE = 3;
   localparam int SECOND_SQUASHED = 4;
 
+  // Slot 7 kept in the group before a keep-0 walk target is the target's own first undone position, so a flush of
+  // it during the walk is ignored and costs one cycle of commits.
+  task automatic equal_position_pair(input int gap);
+    int target;
+    commit_distance = 40;
+    traffic(30);
+    commit_on = 1'b0;
+    stop_decode();
+    if (rob_count() < 3)
+      bench_fail($sformatf("only %0d groups in flight ahead of an equal-position pair", rob_count()));
+    flush(1'b1, PICK_MIDDLE, 0, 0);
+    target = flush_target;
+    step(last_flush_rows + gap - 1);
+    request_record = target - 1;
+    flush(1'b1, PICK_RECORD, 1, 7);
+    wait_recovery();
+    check_status(6'b0);
+  endtask
+
   task automatic flush_pair(input bit first_walk, input int gap, input int kind);
     int squashed_id;
     commit_distance = 40;
@@ -1491,6 +1510,10 @@ module narva_prn_tb;
     for (int gap = 1; gap <= 5; gap++)
       for (int kind = SECOND_LATER_SLOT; kind <= SECOND_SQUASHED; kind++)
         flush_pair(1'b1, gap, kind);
+
+    // slot 7 of the group before a keep-0 target, from W+1 to W+3
+    for (int gap = 1; gap <= 3; gap++)
+      equal_position_pair(gap);
     defaults();
     checkpoint_percent = 50;
     commit_distance = 40;

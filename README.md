@@ -202,7 +202,7 @@ ASAP7 platform of OpenROAD-flow-scripts is used.
 
 ## Use
 
-The test command is `make ci BASE_RTL=checkout WORK_HOME=build/ci`, which `.ci/run` calls. It runs the flow of
+The test command is `make ci WORK_HOME=build/ci`, which `.ci/run` calls. It runs the flow of
 both outlines side by side through global placement (the standard outline from the checkout's RTL, the compact one
 from the 1.2 netlist) with their own checks (supply grid, unconstrained endpoints, constraints that match nothing,
 macros, floorplan and scan targets), the floorplan check on a bad outline and the final-layout check on a bad layout
