@@ -597,7 +597,8 @@ follows the rules in Flush during recovery.
 Squash
 ------
 
-A valid flush squashes all groups younger than G at the end of F+1. The
+A valid flush squashes all groups younger than G at the end of F+1, and G as
+well when keep is 0. The
 groups accepted from F-2 to F are then in cycles 1 to 3 and do not leave on
 ``disp_*``. No group is accepted in F+1, because ``dec_ready`` is 0 then.
 
@@ -735,8 +736,9 @@ The extended recovery then ends as follows:
      - From G back to the new group, in F2+2 to F2+n+2.
      - F2+n+5
    * - Walk extended, F2 at most F+W
-     - n more rows after row G.
-     - F+W+n+5
+     - n more rows after row G, or n+1 after row G+1 when the current target
+       has keep 1 and k 7.
+     - F+W+n+5, or F+W+n+6 in that case
    * - Walk extended, F2 from F+W+1 to F+W+3
      - Row G again in F2+2, then n more rows.
      - F2+n+5
@@ -836,7 +838,9 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
      - ``STATUS``
      - RO, W1C
      - [0] protocol error, the OR of [13:8]. [1] recovery active. [2] walk
-       active. [13:8] sticky error bits 8 to 13, W1C.
+       active. [1] and [2] read 1 from the cycle after the check that starts
+       the recovery (for [2], the walk) to its last cycle. [13:8] sticky
+       error bits 8 to 13, W1C.
    * - ``0x008``
      - ``PRED_FREE``
      - RO
@@ -848,8 +852,8 @@ The slave decodes byte addresses and ignores ``addr[1:0]``.
    * - ``0x010``
      - ``IN_FLIGHT``
      - RO
-     - [6:0] groups in flight, [13:8] oldest group ID, [21:16] next group
-       ID.
+     - [6:0] groups in flight, [13:8] oldest group ID, or the next group
+       ID when none is in flight, [21:16] next group ID.
    * - ``0x014``
      - ``STALL_FREE``
      - RO
@@ -905,7 +909,9 @@ Transfers and responses
 AW and W may arrive in either order or together. The slave holds one write
 and one read at a time, and reads and writes are independent of each other.
 ``arready`` is 0 while a read is held, and ``awready`` and ``wready`` are 0
-while a write is held. ``rvalid`` rises within three ``clk_axi`` cycles of
+while a write is held. A write is held from the later of its AW and W
+handshakes to its B handshake. After one of them alone, that channel's ready
+is 0 and the other's stays 1. ``rvalid`` rises within three ``clk_axi`` cycles of
 the AR handshake, and ``bvalid`` within three cycles of the later of the AW
 and W handshakes. In the RTL both rise one ``clk_axi`` cycle after
 that handshake. A response stays stable until it is taken. A read whose AR
@@ -1022,7 +1028,8 @@ that was accepted at or before L4 and has no response on the bus by L4 is
 answered with SLVERR and read data 0. In practice this is a handshake at the
 ``clk_axi`` edge at which the readies fall, and its response comes two core
 edges later. A write of which only the address or only the data had been
-accepted by then is completed after the reset, also with SLVERR. A transfer
+accepted by then is completed after the reset, also with SLVERR. A ``STATUS``
+write answered with SLVERR because of the reset clears nothing. A transfer
 accepted at the ``clk_axi`` edge before (L1 or L2) is answered at L3 or L4
 with OKAY and valid data, because the renamer is not yet in reset. A response
 already on the bus stays until it is taken.
@@ -1040,12 +1047,10 @@ sticky bits and the stall counters are not disturbed. The slave is reset by the 
 itself, so its flops take their reset values at L3 and load new state from H3.
 
 * ``axi_arready``, ``axi_awready`` and ``axi_wready`` are 0 from L2 to H2
-  of ``clk_axi``.
+  of ``clk_axi``, and 1 again from H2 unless a core reset holds them.
 * ``axi_bvalid`` and ``axi_rvalid`` are 0 from L2 until the slave answers a
   new transfer. A transfer accepted and not yet completed is dropped without a
   response, and a STATUS clear in such a write may or may not take effect.
-
-The slave may accept a transfer again from the cycle that begins at H2.
 
 Both resets
 -----------
@@ -1076,7 +1081,7 @@ or 64 groups in flight.
      - The same.
    * - Commit in cycle C
      - Freed tags poppable, and counted by ``dec_ready``, from C+4.
-     - The same.
+     - Poppable from C+4. ``dec_ready`` can rise on them from C+5.
    * - Restore flushed in cycle F
      - ``dec_ready`` 0 from F+1 to F+4, and 1 again at F+5.
      - ``dec_ready`` 1 again by F+6.
@@ -1184,7 +1189,7 @@ Requests that meet
    * - Writeback in or before the flush cycle of a squashed operation
      - Legal, and it clears the busy bit. No writeback may come for that
        operation after the flush cycle.
-   * - Writeback and allocation of one tag in one cycle
+   * - Writeback of a tag in cycle 2 or 3 of the group that allocates it
      - The allocation wins and the tag is busy. A legal back end does not do
        this.
    * - Writeback and a group leaving
