@@ -267,6 +267,13 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=runs/placed.png PICTURE_WIDTH=800 \
 		openroad -no_splash -gui -exit scripts/layout_picture.tcl
 
+# The final 770 MHz layout of the outline, with the buffers of its
+# last-violation repair marked: runs/standard-base.png or runs/compact-base.png.
+.PHONY: picture-final
+picture-final:
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(RESULTS)/6_final.odb PICTURE_PNG=runs/$(OUTLINE)-base.png \
+		PICTURE_WIDTH=800 PICTURE_HIGHLIGHT="repair_*" openroad -no_splash -gui -exit scripts/layout_picture.tcl
+
 # CHECKS
 # Metrics reports cost time at every stage and CI reads none of them.
 ci-flow: export SKIP_REPORT_METRICS = 1
@@ -648,10 +655,10 @@ signoff-compact:
 	if [ -n "$$failed" ]; then echo "make signoff-compact: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff-compact: PASS"
 
-# The compact 770 MHz layout with the buffers of its last-violation repair marked.
+# The 770 MHz layout of the outline with the buffers of its last-violation
+# repair marked.
 picture-compact:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(COMPACT_RESULTS)/base/6_final.odb PICTURE_PNG=runs/compact-base.png \
-		PICTURE_WIDTH=800 PICTURE_HIGHLIGHT="repair_*" openroad -no_splash -gui -exit scripts/layout_picture.tcl
+	$(COMPACT_MAKE) picture-final
 
 clean:
 	rm -rf $(WORK_HOME)

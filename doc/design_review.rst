@@ -355,7 +355,9 @@ directed cases for them.
        checksums)
      - handled: in run release-3 (a clean clone of 5a98c7d) the rebuilt
        base's final netlist and DEF matched release-2's checksums
-       (``make check-base11``, within ``make signoff``)
+       (``make check-base11``, within ``make signoff``). Since release 1.4
+       every bin is built from the one RTL and netlist, and the 1.1 start,
+       the patch and this check run only at commit 77f1c0f
    * - E5
      - Decode holds a valid group through a core reset. In the cycle that
        begins at H4 the internal reset is low but ``dec_ready`` is still 0
@@ -402,7 +404,9 @@ directed cases for them.
        to 2.5 ps over slew; repair-test-4, 7 router violations where a buffer
        was legalized into the stall counters (runs/stall-eco.rst). The same
        repair mended the compact layout (run release-5); its hold branch has
-       not run in a routed case
+       not run in a routed case. The repair stays in the flow's
+       last-violation stage of both outlines; its selftest builds the patch
+       and runs only at commit 77f1c0f
    * - W4
      - The resizer's buffering inserted nothing on this layout (RSZ-0075).
      - medium
@@ -432,7 +436,7 @@ directed cases for them.
        needs about 8,300 um² at global placement, so global placement stops.
      - high
      - The derivative has its own target density of 0.68, set from the
-       placer's free area (Narva-PRN plan, Compact derivative).
+       placer's free area (Narva-PRN plan, Compact outline).
      - the derivative's placement run, with the placer's free area and
        overflow in the record
      - done: free area 12,076 um², placed cell area 8,341 um² (minimum

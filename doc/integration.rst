@@ -152,8 +152,8 @@ Resets
 ======
 
 ``rst_core_n`` and ``rst_axi_n`` are asynchronous and active low. Each goes
-through a two-flop synchronizer in its domain and is constrained to one core
-period from its pin to the first stage. Each must be held low for at least
+through a two-flop synchronizer in its domain and is constrained to 1.2987 ns
+from its pin to the first stage. Each must be held low for at least
 four rising edges of its clock (Interface specification, section Resets).
 
 A core reset alone clears the renamer and discards all groups in flight, so

@@ -475,8 +475,8 @@ Clocks, resets and modes
   the SRAMs by 10%.
 * The clocks are synchronous. The AXI request and the readback data cross with
   ordinary timing at one core period, with no exception. The two resets are
-  the only asynchronous inputs, and they are constrained to one core period
-  into their synchronizers.
+  the only asynchronous inputs, and they are constrained to 1.2987 ns into
+  their synchronizers.
 * Each reset goes through a two-flop synchronizer in its domain. All
   other flops use a synchronous reset, because no ASAP7 scan flop has an
   asynchronous one. In ``test_mode`` the pin drives the reset net in place of
@@ -946,7 +946,7 @@ at 1.2987 ns is reported beside it. A gate at 5% of 1.2987 ns would have
 allowed -60 ps there, which is -109 ps at 1.25 ns, and the ECO rounds cannot
 recover that.
 
-The RTL is frozen at commit 5c20bb8, the last change to rtl/. Placed timing
+The RTL was frozen at commit 5c20bb8 for release 1.1. Placed timing
 passed the gate there (run place-2: +37.5 ps at 1.25 ns, +60.1 ps at
 1.2987 ns), and the first full pass called for no RTL change (run
 first-pass). Its misses are fixed in the layout, the shift constraints and the
@@ -994,100 +994,55 @@ Vt plan and ECO headroom
   and the decode and reorder buffer inputs), and one round of 104 Vt swaps
   closed them (run eco850-1). The SRAM paths keep 101 ps there.
 
-Stall counters by functional ECO
-================================
+Stall counters
+==============
 
-Release 1.2 adds ``STALL_FREE``, ``STALL_OTHER`` and the revision field of
-``CONFIG`` (interface specification, Stall counters and Registers). The block
-is not implemented again. The counters go into the routed 770 MHz layout of
-release 1.1 as added cells, so that the layout, its timing and its hand-off
-stay as they were outside the patch, and the 800 and 850 MHz revisions are
-made from the patched base by their own timing rounds.
-
-RTL
----
-
-The RTL is written the way the patch looks.
+``STALL_FREE``, ``STALL_OTHER`` and the revision field of ``CONFIG``
+(interface specification, Stall counters and Registers) sit in the RTL as
+follows.
 
 * ``prn_stall_counters`` holds both counters and a count enable that the core
   reset clears, so the last cycle that the reset rule holds (the one that
   begins at H4) is not counted without reading the reset net.
 * ``prn_decode_ready`` gets one cause flop beside the ready flop, fed from the
   signals that already decide it (flush, recovery, group slots).
-* ``prn_readback`` keeps its 1.1 register select, and a counter select sits
-  between it and the readback register. The slave's mapped range grows by the
+* ``prn_readback`` keeps its register select, and a counter select sits
+  between it and the readback register. The slave's mapped range covers the
   two addresses.
 
-Frozen start
-------------
+Build and closure
+=================
 
-The ECO starts from the 1.1 base, which is built again from the RTL as frozen
-at 5c20bb8. That RTL is taken from the repository's history (``git archive``)
-into a folder where it sits at ``rtl/`` as it did, and synthesis runs there.
-The netlist then equals release 1.1's, source names included, and so does the
-synthesized database, bit for bit (checked against run release-2). We chose
-the history over a revision define, which would move the source lines and
-change the netlist's source names, and over a committed netlist of 400,000
-lines, which the history already holds in a smaller form. The design
-description and ``rtl/`` describe release 1.2 only. The final netlist and DEF
-of the rebuilt base are compared with release-2's checksums
-(``make check-base11``). CI builds its early flow from the checkout's RTL,
-because a CI clone need not hold the history.
+Every bin is placed and routed from one netlist, synthesized once from
+``rtl/`` in the standard work folder (``files.synth`` of every sign-off
+configuration). The standard outline gives the 770 MHz base and its 800 and
+850 MHz revisions; the compact outline copies the netlist and gives its own
+770 MHz base and 800 MHz revision.
 
-Patch
------
+* Each 770 MHz layout is closed in place and route by the same flow: the tree,
+  repair and margins above, and a closure round of Vt swaps on the routed
+  database, which moves no cell.
+* A scripted last-violation stage then runs on the routed database. The grid
+  script's M7 to M8 via arrays can stand a few nanometres outside their M8
+  strap where a strap ends; those arrays are removed (``eco/grid_vias.tcl``).
+  The layout is checked in both modes at both corners for setup, hold, slew
+  and capacitance, and every register clock pin for 60 ps at the slow corner
+  (sign-off's 60 ps at TT reads about 10% higher there)
+  (``eco/patch_check.tcl``). Listed misses are buffered on the routed
+  database (``eco/patch_repair.tcl``, ``REPAIR_LAYOUT=full``), routed
+  incrementally and checked again; a miss left after that stops the flow.
+* The 800 and 850 MHz revisions come from their 770 MHz layout by the round
+  script (``eco/timing_round.tcl``), with at most 3% of the cells moved.
+* Sign-off proves every bin equivalent to the netlist.
 
-* The patch (``eco/stall_patch.v``) is a module whose inputs are nets of the
-  1.1 layout and whose outputs replace the D inputs of the readback and read
-  data registers. It is synthesized alone with the flow's cells and Yosys
-  steps. The two incrementers are mapped on their own, so that ``dec_valid``,
-  which arrives at 45% of the period plus the tree's latency, drives only the
-  count enables. With the incrementers merged into the enables, ABC put
-  ``dec_valid`` at the bottom of a 32-bit carry chain, 155 ps short at
-  770 MHz before routing.
-* Each input is found in the 1.1 netlist by its logic function, simulated over
-  4,096 random states of every register and input (``scripts/netlist_sim.py``),
-  or is the QN or D net of a named register. Where several nets carry the
-  function, the one whose driver is nearest to the patch cells that read it is
-  taken. No net of the rename loop, the merge source or the decode inputs is
-  rebuilt. A tapped net gains exactly one pin, a buffer beside the readers
-  where the patch reads it more than once. ``equiv`` proves the whole against
-  the changed RTL's netlist, so a wrong tap fails sign-off.
-* New cells are placed at the mean place of their nets, kept out of the
-  keep-out and the 65% ring around it, and legalized with every other cell
-  locked. The 11 ``axi_rdata`` bits that start switching get a port buffer
-  each, and their tie cells are swept.
-* A new core register hangs on the nearest ungated ``clk_core`` leaf, a slave
-  register on the nearest leaf of the slave's data clock, each leaf taking
-  sinks up to 20 (15 at most in the 1.1 tree).
-* Chains 0 to 6 each take 11 of the 77 new core registers and chain 7 the 11
-  slave registers, spliced in as one run ahead of the chain flop nearest to
-  them.
-* The slave's data clock reaches its registers about 110 ps before
-  ``clk_core`` reaches the readback register at the fast corner, so the
-  counter select, decoded from the read address, misses hold into the
-  readback register. The address taps get a chain of buffers, which serves
-  every bit at once, and any endpoint left over, a scan link between leaves
-  among them, gets buffers at its pin. The resizer's own buffering inserted
-  nothing on this layout (RSZ-0075), so every buffer is placed by
-  ``insert_buffer``.
-* Before routing the result is timed on the start's extraction, with
-  global-route estimates on every net that gained or lost a pin, and routed
-  only with setup and hold met. Every net with a pin on a new cell and every
-  signal net of a cell that abuts one is routed again.
-* After routing it is extracted and checked in both modes at both corners for
-  setup, hold, and Liberty's slew and capacitance limits
-  (``eco/patch_check.tcl``).
+Compact outline
+===============
 
-Compact derivative (release 1.3)
-================================
-
-The 1.2 layouts fill 49% of their core, and global routing of the 1.1 base
-used 26.4% of the tracks (M2 47.5%, run release-4), so the outline is set by
-the requirements' starting utilization rather than by what routes. Release
-1.3 adds a derivative for cores with less room: the 1.2 netlist, placed and
-routed again in at most 80% of the die area. The 1.2 bins stay as released.
-``OUTLINE=compact`` selects the derivative's outline file
+The standard layouts fill 49% of their core, and global routing used 26.4% of
+the tracks (M2 47.5%, run release-4), so that outline is set by the
+requirements' starting utilization rather than by what routes. The compact
+outline is for cores with less room: the same netlist in at most 80% of the
+die area. ``OUTLINE=compact`` selects its outline file
 (``flow/outline_compact.mk``) and its own work folder, and every floorplan
 script finds its objects from the new core.
 
@@ -1104,11 +1059,11 @@ Outline
 * A 1.3 to 1 rectangle of the same area would be 116.9 um tall. That drops the
   top VDD bump row (6 VDD bumps instead of 9) and leaves 0.6 um beside a
   112 um history column.
-* The derivative's outline targets are its own: 1.04 to 1 within 2%, 60%
+* The compact outline's targets are its own: 1.04 to 1 within 2%, 60%
   within 2 points at global placement (58% at synthesis, before scan and the
   port buffers), and a die of at most 17,760 um². The floorplan check takes
-  the targets of the outline it is given, and the 1.2 bins keep 1.3 to 1 and
-  46%.
+  the targets of the outline it is given, and the standard outline keeps
+  1.3 to 1 and 46%.
 
 Floorplan
 ---------
@@ -1129,54 +1084,43 @@ The placer's free area in the compact core is 12,076 um² (GPL-1003, run
 compact-1): the core less the macros with their halos, the keep-out, and
 the ring and channels at their partial densities. At global placement the
 netlist takes 8,341 um² of it, a minimum feasible density of 0.68, so the
-derivative's target density is 0.68 against the 1.2 bins' 0.60. The 1.2
+compact target density is 0.68 against the standard outline's 0.60. A
 density of 0.60 would hold 7,246 um², less than the netlist needs.
 
 Power grid
 ----------
 
-The lower layers are the 1.2 grid. The M8 and M9 mesh reverses its pattern
+The lower layers are the standard outline's grid. The M8 and M9 mesh reverses its pattern
 to two VSS straps for each VDD strap, with the VDD strap of each period
 centred on a checkpoint SRAM (``POWER_MESH_NETS``). The bump model is
 unchanged from the core origin: 9 VDD bumps at x and y of 25, 75 and 125 um,
 and 9 VSS bumps at x and y of 0, 50 and 100 um. The VDD column at 125 um lies
 over the history columns. The nearest VSS
 column is 10 to 30 um west of the columns, so VSS carries their current
-laterally on M8, which VDD did in the 1.2 bins. The feed points come from
+laterally on M8, which VDD does in the standard outline. The feed points come from
 ``scripts/power_sources.py``, which takes the core box and the mesh pattern.
 
 The flow's own grid analysis (``make grid-estimate``) runs on the placed
 database from the same feed points, with the cells at the slow corner and an
-input activity of 0.2, and the SRAMs at the specification's counts. On the
-1.2 placed base it reads VDD 2.08% and VSS 1.95%, against sign-off's 2.31%
-and 2.10% on the final layout, so it reads about 10% under sign-off.
+input activity of 0.2, and the SRAMs at the specification's counts. On
+release 1.2's standard placed base it read VDD 2.08% and VSS 1.95%, against
+sign-off's 2.31% and 2.10% on that final layout (run compact-1), about 10%
+under sign-off.
 
 Timing and closure
 ------------------
 
-The 770 MHz layout is closed in place and route from the 1.2 netlist with the
-1.2 flow: the same tree, repair and margins, and the closure round of Vt
-swaps on the routed database. The denser routing leaves a few nets slower
-than the flow's estimates, so the compact flow ends with a scripted stage on
-the routed database: mesh vias whose cuts stand outside their metal are
-removed, the layout is checked in both modes at both corners for setup,
-hold, slew and capacitance and every register clock pin for 60 ps at the slow
-corner (sign-off's 60 ps at TT reads about 10% higher there), and listed
-misses are buffered by the patch's repair script (``REPAIR_LAYOUT=full``),
-routed incrementally and checked again. The 800 MHz revision comes from it by the
-release 1.1 round script, with at most 3% of the derivative's own cells
-moved. Both are proved equivalent to the 1.2 netlist by sign-off.
+The compact layouts are closed by the flow of Build and closure. Its revision
+moves at most 3% of the compact layout's own cells.
 
 Release
--------
+=======
 
-A detailed route of either outline peaks near 23 GB, so two cannot run at
-once on a 48 GB machine. The compact chain has its own target
-(``make signoff-compact``) and runs in its own clean clone, at the same commit
-as the 1.2 bins' ``make signoff``, with its detailed route started only once
-no other is running (``ROUTE_LOCK``), and no sign-off run beside a route. Its
-thread count is pinned on its own command line. Run release-5 fell short of
-this (its record lists how).
+A detailed route peaks near 23 GB, so two cannot run at once on a 48 GB
+machine. Both outlines are built in one clean clone at one commit: synthesis
+first, then ``make signoff`` and ``make signoff-compact`` side by side, each
+on a pinned thread count, with every routing step taking one lock file
+(``ROUTE_LOCK``), so that only one detailed route runs at a time.
 
 Names fixed by the limits
 =========================
