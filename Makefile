@@ -587,6 +587,44 @@ check-lef-gds-selftest:
 	cat build/selftest/lef-gds/moved.log
 	grep -q "pin $(SELFTEST_PORT): LEF [A-Z0-9]* RECT .* has no GDS pin shape" build/selftest/lef-gds/moved.log
 
+# CLOCK CROSSING OFFSET
+# The offset allowed between the clk_axi and clk_core pins of each bin, from
+# the worst setup and hold slack of the register-to-register paths between
+# the two clocks at each corner of its sign-off run (the layout, Liberty
+# files, parasitics and SDC that sign-off's own timing script of that corner
+# reads). The Liberty models carry port paths only, so they cannot show these.
+# The selftest drops one direction's hold figure and must fail.
+CROSSING_DIR ?= build/crossing
+CROSSING_CORNERS = SS TT FF
+CROSSING_RUNS = "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" "eco850 $(SIGNOFF_ECO850_OUT)" \
+	"compact $(SIGNOFF_COMPACT_OUT)" "compact800 $(SIGNOFF_COMPACT800_OUT)"
+.PHONY: crossing-offset crossing-offset-selftest
+crossing-offset:
+	@failed=""; \
+	for run in $(CROSSING_RUNS); do \
+	  set -- $$run; \
+	  mkdir -p $(CROSSING_DIR)/$$1; \
+	  files=""; \
+	  for corner in $(CROSSING_CORNERS); do \
+	    STA_TCL=$$2/timing/func/$$corner/sta.tcl CROSSING_FILE=$(CROSSING_DIR)/$$1/$$corner.tsv \
+	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/crossing_slack.tcl \
+	      > $(CROSSING_DIR)/$$1/$$corner.log 2>&1 || { echo "crossing-offset: $$1 $$corner failed"; failed="$$failed $$1"; }; \
+	    files="$$files $$corner=$(CROSSING_DIR)/$$1/$$corner.tsv"; \
+	  done; \
+	  $(PYTHON_EXE) scripts/crossing_offset.py --bin $$1 $$files > $(CROSSING_DIR)/$$1/offset.txt || failed="$$failed $$1"; \
+	  cat $(CROSSING_DIR)/$$1/offset.txt; \
+	done; \
+	test -z "$$failed" || { echo "crossing-offset: FAIL:$$failed"; exit 1; }
+
+crossing-offset-selftest:
+	mkdir -p build/selftest/crossing
+	grep -v "^crossing	clk_axi	clk_core	hold	" $(CROSSING_DIR)/base/FF.tsv > build/selftest/crossing/FF.tsv
+	! cmp -s $(CROSSING_DIR)/base/FF.tsv build/selftest/crossing/FF.tsv
+	$(PYTHON_EXE) scripts/crossing_offset.py --bin base FF=$(CROSSING_DIR)/base/FF.tsv
+	! $(PYTHON_EXE) scripts/crossing_offset.py --bin base FF=build/selftest/crossing/FF.tsv \
+	  > build/selftest/crossing/dropped.log
+	grep -q "no hold slack from clk_axi to clk_core" build/selftest/crossing/dropped.log
+
 # SIGN-OFF
 # Rebuilds the three bins from the checkout, then runs every own script on each
 # final layout and the full sign-off of each bin. It fails at the end if a
