@@ -119,13 +119,17 @@ ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/route_round.tcl eco/apply_
 # (sign-off holds them to 60 ps at TT). Where a check lists a miss,
 # eco/patch_repair.tcl buffers it on the routed database (every net gives its
 # farther loads to buffers, a group more than 30 um from its driver gets its
-# buffer halfway along, and a slow clock pin a tree buffer of its own), and
-# both checks run again and must pass; otherwise the closed layout is removed,
-# so that no later stage starts from it.
+# buffer halfway along, a slow clock pin a tree buffer of its own, and a hold
+# miss buffers at its pin), routes the change, and both checks run again. A
+# clock pin's buffer delays its register, so the check after a round can list
+# hold misses that the round made: a second round mends what the first one's
+# check lists, with buffers named repair_r2_*. A miss left after it removes
+# the closed layout, so that no later stage starts from it.
+REPAIR_ROUNDS = 1 2
 ECO_INPUTS += eco/grid_vias.tcl eco/patch_check.tcl eco/patch_repair.tcl eco/patch_procs.tcl eco/spef_drop.py
 define layout_repair
 	$(ECO) RUN_LOG_NAME_STEM=5_2_grid_vias ODB_FILE=$@ ECO_OUTPUT=$@ run RUN_SCRIPT=eco/grid_vias.tcl || { rm -f $@; exit 1; }
-	rm -f $(RESULTS)/misses_*.tsv
+	rm -f $(RESULTS)/misses_*.tsv $(RESULTS)/5_2_repaired*
 	missed=0; for mode in func shift; do \
 	  $(ECO) RUN_LOG_NAME_STEM=5_2_check_$$mode ECO_MODE=$$mode CHECK_CLOCK_PIN_SLEW_PS=60 ECO_MISSES=$(RESULTS)/misses_$$mode.tsv \
 	    ODB_FILE=$@ SPEF_FILE=$(RESULTS)/5_2_route.spef run RUN_SCRIPT=eco/patch_check.tcl || missed=1; \
@@ -134,18 +138,29 @@ define layout_repair
 	if [ $$missed = 0 ]; then exit 0; fi; \
 	cp $@ $(RESULTS)/5_2_closed.odb && cp $(RESULTS)/5_2_route.spef $(RESULTS)/5_2_closed.spef || { rm -f $@; exit 1; }; \
 	: > $(RESULTS)/repair_record.tsv; \
-	$(ROUTE_WAIT) $(ECO) RUN_LOG_NAME_STEM=5_2_repair REPAIR_LAYOUT=full REPAIR_SPLIT_UM=30 \
-	  ODB_FILE=$(RESULTS)/5_2_closed.odb SPEF_FILE=$(RESULTS)/5_2_closed.spef \
-	  ECO_MISSES="$(RESULTS)/misses_func.tsv $(RESULTS)/misses_shift.tsv" PATCH_REPORT=$(RESULTS)/repair_record.tsv \
-	  ECO_OUTPUT=$(RESULTS)/5_2_repaired.odb run RUN_SCRIPT=eco/patch_repair.tcl || { rm -f $@; exit 1; }; \
-	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_repaired ODB_FILE=$(RESULTS)/5_2_repaired.odb \
-	  SPEF_FILE=$(RESULTS)/5_2_repaired.spef run RUN_SCRIPT=eco/extract.tcl || { rm -f $@; exit 1; }; \
-	for mode in func shift; do \
-	  $(ECO) RUN_LOG_NAME_STEM=5_2_check_repaired_$$mode ECO_MODE=$$mode CHECK_CLOCK_PIN_SLEW_PS=60 \
-	    ECO_MISSES=$(RESULTS)/misses_repaired_$$mode.tsv ODB_FILE=$(RESULTS)/5_2_repaired.odb \
-	    SPEF_FILE=$(RESULTS)/5_2_repaired.spef run RUN_SCRIPT=eco/patch_check.tcl || { rm -f $@; exit 1; }; \
+	start=5_2_closed; misses="$(RESULTS)/misses_func.tsv $(RESULTS)/misses_shift.tsv"; \
+	for round in $(REPAIR_ROUNDS); do \
+	  prefix=$$([ $$round = 1 ] && echo repair || echo repair_r$$round); \
+	  $(ROUTE_WAIT) $(ECO) RUN_LOG_NAME_STEM=5_2_repair_$$round REPAIR_LAYOUT=full REPAIR_SPLIT_UM=30 REPAIR_PREFIX=$$prefix \
+	    ODB_FILE=$(RESULTS)/$$start.odb SPEF_FILE=$(RESULTS)/$$start.spef \
+	    ECO_MISSES="$$misses" PATCH_REPORT=$(RESULTS)/repair_record.tsv \
+	    ECO_OUTPUT=$(RESULTS)/5_2_repaired_$$round.odb run RUN_SCRIPT=eco/patch_repair.tcl || { rm -f $@; exit 1; }; \
+	  $(ECO) RUN_LOG_NAME_STEM=5_2_extract_repaired_$$round ODB_FILE=$(RESULTS)/5_2_repaired_$$round.odb \
+	    SPEF_FILE=$(RESULTS)/5_2_repaired_$$round.spef run RUN_SCRIPT=eco/extract.tcl || { rm -f $@; exit 1; }; \
+	  missed=0; for mode in func shift; do \
+	    $(ECO) RUN_LOG_NAME_STEM=5_2_check_repaired_$${round}_$$mode ECO_MODE=$$mode CHECK_CLOCK_PIN_SLEW_PS=60 \
+	      ECO_MISSES=$(RESULTS)/misses_repaired_$${round}_$$mode.tsv ODB_FILE=$(RESULTS)/5_2_repaired_$$round.odb \
+	      SPEF_FILE=$(RESULTS)/5_2_repaired_$$round.spef run RUN_SCRIPT=eco/patch_check.tcl || missed=1; \
+	    test -f $(RESULTS)/misses_repaired_$${round}_$$mode.tsv || { rm -f $@; exit 1; }; \
+	  done; \
+	  if [ $$missed = 0 ]; then \
+	    cp $(RESULTS)/5_2_repaired_$$round.odb $@ && cp $(RESULTS)/5_2_repaired_$$round.spef $(RESULTS)/5_2_route.spef; \
+	    exit $$?; \
+	  fi; \
+	  start=5_2_repaired_$$round; \
+	  misses="$(RESULTS)/misses_repaired_$${round}_func.tsv $(RESULTS)/misses_repaired_$${round}_shift.tsv"; \
 	done; \
-	cp $(RESULTS)/5_2_repaired.odb $@ && cp $(RESULTS)/5_2_repaired.spef $(RESULTS)/5_2_route.spef
+	echo "layout repair: misses left after round $(lastword $(REPAIR_ROUNDS))"; rm -f $@; exit 1
 endef
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(ECO_INPUTS) $(FLOW_SDC)

@@ -45,6 +45,8 @@ foreach miss $misses {
 # its record starts empty.
 set full_layout [expr {[info exists ::env(REPAIR_LAYOUT)] && $::env(REPAIR_LAYOUT) eq "full"}]
 set buffer_prefix [expr {$full_layout ? "repair" : "stall_patch_repair"}]
+# A later round of the last-violation stage names its buffers apart.
+if {[info exists ::env(REPAIR_PREFIX)]} { set buffer_prefix $::env(REPAIR_PREFIX) }
 set patch_cells {}
 set channel [open $::env(PATCH_REPORT)]
 while {[gets $channel line] >= 0} {
