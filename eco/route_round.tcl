@@ -13,6 +13,31 @@ if {[file exists $::env(ECO_REROUTE_FILE)]} {
   close $channel
 }
 
+# NETS WITHOUT GUIDES
+# A net whose wires were removed to be routed again needs guides, and the
+# incremental global routing before this script does not always write them:
+# in the second repair round of run release-7, 5 of the 21 nets to reroute
+# had neither wires nor guides, and the router left them unrouted. Where any
+# such net is found, the whole design is globally routed again with the
+# flow's layer settings; the kept nets then lose their guides below, as
+# always, so only nets without wires are routed.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend unguided [$net getName]
+}
+if {[llength $unguided]} {
+  puts "ECO route: [llength $unguided] nets without wires or guides ([lrange $unguided 0 9]), global routing again"
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route
+  foreach name $unguided {
+    if {![llength [[$block findNet $name] getGuides]]} { error "ECO: net $name has no guides after global routing" }
+  }
+} else {
+  puts "ECO route: every net without wires has guides"
+}
+
 # GUIDES
 # Nets that kept their wires lose their guides, so the router leaves them as
 # they are unless a violation lies on them.
