@@ -225,8 +225,11 @@ eco800-record: $(ECO800_RESULTS)/6_final.gds
 
 # 850 MHZ REVISION
 # The same rounds as the 800 MHz revision's, on the same final 770 MHz layout,
-# with the core clock at 1176 ps.
-ECO850 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 ECO_SETUP_MARGIN=10 ECO_FILL=1
+# with the core clock at 1176 ps. Vt swaps alone took the standard layout of
+# release 1.4 from -91.2 to -33.5 ps (run release-7), so this round sizes cells
+# up before it swaps Vt; a sized cell is legalized and its nets are routed again.
+ECO850 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 ECO_SETUP_MARGIN=10 ECO_FILL=1 \
+	ECO_SEQUENCE=sizeup,vt_swap
 ECO850_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco850
 .PHONY: eco850
 eco850: $(ECO850_RESULTS)/6_final.gds
