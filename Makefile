@@ -163,11 +163,19 @@ define layout_repair
 	echo "layout repair: misses left after round $(lastword $(REPAIR_ROUNDS))"; rm -f $@; exit 1
 endef
 
+# The closure round swaps Vt for setup and leaves hold to the last-violation
+# stage, which buffers a missing pin where it is: its hold margin lies far
+# below any slack, so repair_timing -hold inserts nothing. In run release-7
+# the round's own hold repair put 126 buffers into the compact layout for one
+# endpoint at -5.3 ps, rerouted 821 nets, and the router stopped at 637
+# violations after 64 iterations.
+CLOSURE_HOLD_MARGIN = -1000
+
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route_drt.odb $(ECO_INPUTS) $(FLOW_SDC)
 	$(ECO) RUN_LOG_NAME_STEM=5_2_extract_drt ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef run RUN_SCRIPT=eco/extract.tcl
 	rm -f $(RESULTS)/5_2_route.swaps
-	$(ROUTE_WAIT) $(ECO) RUN_LOG_NAME_STEM=5_2_closure ECO_MODE=func ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef \
-	  ECO_OUTPUT=$@ run RUN_SCRIPT=eco/timing_round.tcl
+	$(ROUTE_WAIT) $(ECO) RUN_LOG_NAME_STEM=5_2_closure ECO_MODE=func HOLD_SLACK_MARGIN=$(CLOSURE_HOLD_MARGIN) \
+	  ODB_FILE=$< SPEF_FILE=$(RESULTS)/5_2_route_drt.spef ECO_OUTPUT=$@ run RUN_SCRIPT=eco/timing_round.tcl
 	if [ -f $(RESULTS)/5_2_route.swaps ]; then \
 	  $(ECO) RUN_LOG_NAME_STEM=5_2_closure_swaps ODB_FILE=$< SWAP_FILE=$(RESULTS)/5_2_route.swaps \
 	    ECO_OUTPUT=$@ run RUN_SCRIPT=eco/apply_swaps.tcl; \
