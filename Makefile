@@ -233,11 +233,12 @@ eco800-record: $(ECO800_RESULTS)/6_final.gds
 
 # 850 MHZ REVISION
 # The same rounds as the 800 MHz revision's, on the same final 770 MHz layout,
-# with the core clock at 1176 ps. Vt swaps alone took the standard layout of
-# release 1.4 from -91.2 to -33.5 ps (run release-7), so this round sizes cells
-# up before it swaps Vt; a sized cell is legalized and its nets are routed again.
-ECO850 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 ECO_SETUP_MARGIN=10 ECO_FILL=1 \
-	ECO_SEQUENCE=sizeup,vt_swap
+# with the core clock at 1176 ps. On the standard layout of release 1.4 the
+# round stops before routing: Vt swaps took it from -91.2 to -33.5 ps, and
+# sizing up first (ECO_SEQUENCE=sizeup,vt_swap) to -33.4 ps, on the prepare
+# stage's map-select registers (run release-7). The 850 MHz bin is therefore
+# not among the bins that make signoff and make handoff build.
+ECO850 = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" FLOW_VARIANT=eco850 CORE_PERIOD_PS=1176 ECO_SETUP_MARGIN=10 ECO_FILL=1
 ECO850_RESULTS = $(WORK_HOME)/results/asap7/narva_prn/eco850
 .PHONY: eco850
 eco850: $(ECO850_RESULTS)/6_final.gds
@@ -435,7 +436,7 @@ SIGNOFF_ECO800_OUT ?= build/signoff/eco800
 SIGNOFF_ECO850_OUT ?= build/signoff/eco850
 .PHONY: handoff handoff-base handoff-eco800 handoff-eco850 power-model-base power-model-eco800 power-model-eco850
 .PHONY: handoff-compact handoff-compact800 power-model-compact power-model-compact800
-handoff: handoff-base handoff-eco800 handoff-eco850 handoff-compact handoff-compact800
+handoff: handoff-base handoff-eco800 handoff-compact handoff-compact800
 RELEASE = release 1.4: one netlist of the checkout's RTL (stall counters, CONFIG[31:28] = 1, flush points compared by position), placed and routed in each outline
 STANDARD_OUTLINE = standard outline: die 169.884 x 130.680 um, core 165.564 x 126.360 um from (2.160, 2.160)
 COMPACT_OUTLINE = compact outline: die 135.864 x 130.680 um, core 131.544 x 126.360 um from (2.160, 2.160)
@@ -535,7 +536,7 @@ power-model-compact800:
 CHECK_HANDOFF_DIR ?= build/check-handoff
 .PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-eco850 check-handoff-selftest
 .PHONY: check-handoff-compact check-handoff-compact800
-check-handoff: check-handoff-base check-handoff-eco800 check-handoff-eco850 check-handoff-compact check-handoff-compact800 \
+check-handoff: check-handoff-base check-handoff-eco800 check-handoff-compact check-handoff-compact800 \
 	check-lef-gds
 
 # $(1) results folder, $(2) views folder, $(3) sign-off folder, $(4) work folder, $(5) extra ORFS settings
@@ -592,7 +593,7 @@ check-handoff-selftest:
 
 # The abstract LEF of each bin against its GDS: outline, and every pin's layer,
 # rectangles and label. The selftest moves one pin by 0.5 um and must fail.
-LEF_GDS_BINS = base eco800 eco850 compact compact800
+LEF_GDS_BINS = base eco800 compact compact800
 LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CHECK_LEF_GDS = $(PYTHON_EXE) scripts/check_lef_gds.py --tech $(LAYER_MAP)
 .PHONY: check-lef-gds check-lef-gds-selftest
@@ -622,7 +623,7 @@ check-lef-gds-selftest:
 # The selftest drops one direction's hold figure and must fail.
 CROSSING_DIR ?= build/crossing
 CROSSING_CORNERS = SS TT FF
-CROSSING_RUNS = "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" "eco850 $(SIGNOFF_ECO850_OUT)" \
+CROSSING_RUNS = "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" \
 	"compact $(SIGNOFF_COMPACT_OUT)" "compact800 $(SIGNOFF_COMPACT800_OUT)"
 .PHONY: crossing-offset crossing-offset-selftest
 crossing-offset:
@@ -652,17 +653,18 @@ crossing-offset-selftest:
 	grep -q "no hold slack from clk_axi to clk_core" build/selftest/crossing/dropped.log
 
 # SIGN-OFF
-# Rebuilds the three bins from the checkout, then runs every own script on each
-# final layout and the full sign-off of each bin. It fails at the end if a
+# Rebuilds the 770 and 800 MHz bins of the standard outline from the
+# checkout, then runs every own script on each final layout and the full
+# sign-off of each bin (the 850 MHz revision does not close, above). It fails at the end if a
 # script failed or a verdict is other than SIGNOFF PASS.
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds
 	@failed=""; \
 	scripts/sim_four_state.sh || failed="$$failed four-state"; \
 	$(MAKE) --no-print-directory formal-stall-wrap || failed="$$failed formal-stall-wrap"; \
 	$(MAKE) --no-print-directory check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb || failed="$$failed check-floorplan"; \
-	for bin in base eco800 eco850; do \
+	for bin in base eco800; do \
 	  results=$(WORK_HOME)/results/asap7/narva_prn/$$bin; \
 	  echo "make signoff: own scripts on the $$bin layout"; \
 	  $(MAKE) --no-print-directory check-chains ODB=$$results/6_final.odb || failed="$$failed check-chains:$$bin"; \
@@ -670,7 +672,7 @@ signoff: $(RESULTS)/6_final.gds $(ECO800_RESULTS)/6_final.gds $(ECO850_RESULTS)/
 	    || failed="$$failed scan-sim:$$bin"; \
 	  $(MAKE) --no-print-directory check-final FINAL_GDS=$$results/6_final.gds || failed="$$failed check-final:$$bin"; \
 	done; \
-	for run in "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" "eco850 $(SIGNOFF_ECO850_OUT)"; do \
+	for run in "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)"; do \
 	  set -- $$run; \
 	  mkdir -p $$(dirname $$2); \
 	  signoff run signoff/narva_prn.toml -D variant=$$1 --out $$2 -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$2.log; \
