@@ -42,7 +42,7 @@ Clocks, resets and test
      - in
      - 1
      -
-     - Core clock, 1.2987 ns (770 MHz), or 1.25 ns and 1.176 ns in the 800 MHz and 850 MHz revisions.
+     - Core clock, 1.2987 ns (770 MHz), or 1.25 ns in the 800 MHz revision.
    * - ``clk_axi``
      - in
      - 1

@@ -992,7 +992,10 @@ Vt plan and ECO headroom
   layout. At that period 309 endpoints fail by up to 105.8 ps, every one in
   logic on the core clock (the prepare stage, the pop windows' valid fan-out,
   and the decode and reorder buffer inputs), and one round of 104 Vt swaps
-  closed them (run eco850-1). The SRAM paths keep 101 ps there.
+  closed them (run eco850-1). The SRAM paths keep 101 ps there. On the
+  layout of release 1.4 the round stops at -33.5 ps, and at -33.4 ps with
+  sizing first, on the prepare stage's map-select registers (run release-7),
+  so release 1.4 has no 850 MHz bin.
 
 Stall counters
 ==============
@@ -1015,8 +1018,9 @@ Build and closure
 
 Every bin is placed and routed from one netlist, synthesized once from
 ``rtl/`` in the standard work folder (``files.synth`` of every sign-off
-configuration). The standard outline gives the 770 MHz base and its 800 and
-850 MHz revisions; the compact outline copies the netlist and gives its own
+configuration). The standard outline gives the 770 MHz base and its 800 MHz
+revision (the 850 MHz one does not close, section Vt plan and ECO headroom);
+the compact outline copies the netlist and gives its own
 770 MHz base and 800 MHz revision.
 
 * Each 770 MHz layout is closed in place and route by the same flow: the tree,
@@ -1030,9 +1034,14 @@ configuration). The standard outline gives the 770 MHz base and its 800 and
   (sign-off's 60 ps at TT reads about 10% higher there)
   (``eco/patch_check.tcl``). Listed misses are buffered on the routed
   database (``eco/patch_repair.tcl``, ``REPAIR_LAYOUT=full``), routed
-  incrementally and checked again; a miss left after that stops the flow.
-* The 800 and 850 MHz revisions come from their 770 MHz layout by the round
-  script (``eco/timing_round.tcl``), with at most 3% of the cells moved.
+  incrementally and checked again. A buffer at a clock pin delays its
+  register, so the check after a round can list hold misses that the round
+  made; a second round mends those, and a miss left after it stops the flow.
+* The 800 MHz revision comes from its 770 MHz layout by the round script
+  (``eco/timing_round.tcl``), with at most 3% of the cells moved. The closure
+  round on the routed layout is the same script with its hold margin set far
+  below zero, so that it swaps Vt for setup and leaves hold to the
+  last-violation stage.
 * Sign-off proves every bin equivalent to the netlist.
 
 Compact outline
