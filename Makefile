@@ -122,10 +122,13 @@ ECO_INPUTS = eco/extract.tcl eco/timing_round.tcl eco/route_round.tcl eco/apply_
 # buffer halfway along, a slow clock pin a tree buffer of its own, and a hold
 # miss buffers at its pin), routes the change, and both checks run again. A
 # clock pin's buffer delays its register, so the check after a round can list
-# hold misses that the round made: a second round mends what the first one's
-# check lists, with buffers named repair_r2_*. A miss left after it removes
-# the closed layout, so that no later stage starts from it.
-REPAIR_ROUNDS = 1 2
+# hold misses that the round made: each further round mends what the round
+# before it left, with buffers named repair_r2_*, repair_r3_*. In run
+# release-7 the compact layout's first round buffered 5 clock pins and made 4
+# hold misses and 3 new clock-pin misses, and its second left one hold miss
+# at a scan input. A miss left after the last round removes the closed
+# layout, so that no later stage starts from it.
+REPAIR_ROUNDS = 1 2 3
 ECO_INPUTS += eco/grid_vias.tcl eco/patch_check.tcl eco/patch_repair.tcl eco/patch_procs.tcl eco/spef_drop.py
 define layout_repair
 	$(ECO) RUN_LOG_NAME_STEM=5_2_grid_vias ODB_FILE=$@ ECO_OUTPUT=$@ run RUN_SCRIPT=eco/grid_vias.tcl || { rm -f $@; exit 1; }
