@@ -429,7 +429,10 @@ check-final-selftest:
 # mode (the committed one read on the final layout), and late and early
 # Liberty models for each mode and corner, each written in a session of its
 # own. The power model of each bin comes from its sign-off run's power and
-# IR-drop outputs. MANIFEST says where every view comes from.
+# IR-drop outputs. MANIFEST says where every view comes from. make handoff,
+# check-handoff, check-lef-gds and crossing-offset cover the three bins that
+# signed off in run release-7; the compact 800 MHz bin missed setup by 5.1 ps
+# there, and its targets (handoff-compact800, check-handoff-compact800) stay.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
@@ -439,7 +442,7 @@ SIGNOFF_ECO800_OUT ?= build/signoff/eco800
 SIGNOFF_ECO850_OUT ?= build/signoff/eco850
 .PHONY: handoff handoff-base handoff-eco800 handoff-eco850 power-model-base power-model-eco800 power-model-eco850
 .PHONY: handoff-compact handoff-compact800 power-model-compact power-model-compact800
-handoff: handoff-base handoff-eco800 handoff-compact handoff-compact800
+handoff: handoff-base handoff-eco800 handoff-compact
 RELEASE = release 1.4: one netlist of the checkout's RTL (stall counters, CONFIG[31:28] = 1, flush points compared by position), placed and routed in each outline
 STANDARD_OUTLINE = standard outline: die 169.884 x 130.680 um, core 165.564 x 126.360 um from (2.160, 2.160)
 COMPACT_OUTLINE = compact outline: die 135.864 x 130.680 um, core 131.544 x 126.360 um from (2.160, 2.160)
@@ -539,7 +542,7 @@ power-model-compact800:
 CHECK_HANDOFF_DIR ?= build/check-handoff
 .PHONY: check-handoff check-handoff-base check-handoff-eco800 check-handoff-eco850 check-handoff-selftest
 .PHONY: check-handoff-compact check-handoff-compact800
-check-handoff: check-handoff-base check-handoff-eco800 check-handoff-compact check-handoff-compact800 \
+check-handoff: check-handoff-base check-handoff-eco800 check-handoff-compact \
 	check-lef-gds
 
 # $(1) results folder, $(2) views folder, $(3) sign-off folder, $(4) work folder, $(5) extra ORFS settings
@@ -596,7 +599,7 @@ check-handoff-selftest:
 
 # The abstract LEF of each bin against its GDS: outline, and every pin's layer,
 # rectangles and label. The selftest moves one pin by 0.5 um and must fail.
-LEF_GDS_BINS = base eco800 compact compact800
+LEF_GDS_BINS = base eco800 compact
 LAYER_MAP = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 CHECK_LEF_GDS = $(PYTHON_EXE) scripts/check_lef_gds.py --tech $(LAYER_MAP)
 .PHONY: check-lef-gds check-lef-gds-selftest
@@ -626,8 +629,7 @@ check-lef-gds-selftest:
 # The selftest drops one direction's hold figure and must fail.
 CROSSING_DIR ?= build/crossing
 CROSSING_CORNERS = SS TT FF
-CROSSING_RUNS = "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" \
-	"compact $(SIGNOFF_COMPACT_OUT)" "compact800 $(SIGNOFF_COMPACT800_OUT)"
+CROSSING_RUNS = "base $(SIGNOFF_OUT)" "eco800 $(SIGNOFF_ECO800_OUT)" "compact $(SIGNOFF_COMPACT_OUT)"
 .PHONY: crossing-offset crossing-offset-selftest
 crossing-offset:
 	@failed=""; \

@@ -11,8 +11,9 @@ floorplan and budgets are derived in the Narva-PRN plan.
 Outline
 =======
 
-The figures below are read from the final layout (``6_final.odb``) of run
-release-2, whose three bins share one outline. Block coordinates have their origin at the die's
+The figures below are those of the standard outline, whose bins share one
+floorplan; the floorplan check of run release-7 read the same die, core,
+keep-out and 979 pins as run release-2's final layout. Block coordinates have their origin at the die's
 lower-left corner, and the abstract LEF has no ORIGIN offset, so they are also
 the LEF's coordinates.
 
@@ -90,8 +91,9 @@ M9 straps from the bumps.
 The thermal sensor's keep-out (see Outline) holds no cell and no wiring on M1
 to M3, and the sensor sits over it.
 
-Release 1.2 changed no pin. ``axi_rdata[14]``, ``[15]``, ``[22]`` and
-``[24]`` to ``[31]``, which release 1.1 tied to 0, now switch, each behind a
+Releases 1.2 and 1.4 changed no pin. ``axi_rdata[14]``, ``[15]``, ``[22]``
+and ``[24]`` to ``[31]``, which release 1.1 tied to 0, switch since release
+1.2, each behind a
 port buffer of its own like every other output, because the stall counters
 use all 32 data bits and ``CONFIG[31:28]`` holds the revision. Only
 ``axi_bresp[0]`` and ``axi_rresp[0]`` stay tied.
@@ -99,8 +101,9 @@ use all 32 data bits and ``CONFIG[31:28]`` holds the revision. Only
 Registers
 =========
 
-Release 1.2 adds two read-only registers and a revision field (interface
-specification, Registers and Stall counters).
+Release 1.2 added two read-only registers and a revision field (interface
+specification, Registers and Stall counters). Release 1.4 changes no
+register.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +113,7 @@ specification, Registers and Stall counters).
      - Content
    * - ``0x000``
      - ``CONFIG``
-     - [31:28] revision: 1 in release 1.2, 0 in release 1.1
+     - [31:28] revision: 1 since release 1.2, 0 in release 1.1
    * - ``0x014``
      - ``STALL_FREE``
      - refused decode cycles for a short free list only, 32 bits, wraps
@@ -133,8 +136,7 @@ Clocks
      - Functional
      - Scan shift
    * - ``clk_core``
-     - 1.2987 ns (770 MHz bin), 1.25 ns (800 MHz bin) or 1.176 ns
-       (850 MHz bin)
+     - 1.2987 ns (770 MHz bins) or 1.25 ns (800 MHz bins)
      - 10 ns
    * - ``clk_axi``
      - twice the core period, from the core's clock divider
@@ -147,6 +149,40 @@ core period and no exception. The ``axi_*`` ports are timed to ``clk_axi`` at
 the boundary, so the core must deliver and capture them on that clock. Setup
 uncertainty is 39.0 ps on ``clk_core`` and 78.0 ps on ``clk_axi`` in every bin,
 and hold uncertainty is 8 ps.
+
+The block times the paths between the two domains inside it (the readback
+address and data, the ``STATUS`` clear, and the slave's sample of the core
+reset) with both clock edges at time 0 at the pins and only the common 8 ps
+hold uncertainty. The offset allowed between the two clock pins, with the
+``clk_axi`` edge later than the ``clk_core`` edge that it meets, or earlier,
+comes from the worst setup and hold slack of those register-to-register paths
+at SS, TT and FF in each bin's sign-off run (``make crossing-offset``, run
+release-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - ``clk_axi`` late by at most
+     - ``clk_axi`` early by at most
+     - Binding corner and paths
+   * - Standard, 770 MHz
+     - 104.5 ps
+     - 11.5 ps
+     - FF: late by the hold of ``readback_data`` into the slave's ``axi_rdata``, early by the hold of the slave's ``error_clear`` into ``clear_seen``
+   * - Standard, 800 MHz
+     - 104.5 ps
+     - 11.5 ps
+     - FF: late by the hold of ``readback_data`` into the slave's ``axi_rdata``, early by the hold of the slave's ``error_clear`` into ``clear_seen``
+   * - Compact, 770 MHz
+     - 96.2 ps
+     - 14.8 ps
+     - FF: late by the hold of ``readback_data`` into the slave's ``axi_rdata``, early by the hold of the slave's ``readback_address`` into ``readback_data``
+
+The slacks already count the 8 ps hold uncertainty, so the offsets come on
+top of it. The Liberty models keep only the paths from or to a port, so they
+hold none of these paths, and the relationship is checked only by timing the block flat
+with its netlist and SPEF.
 
 Resets
 ======
@@ -256,36 +292,24 @@ that until the SRAMs' real power is known.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off, run release-2)
+   * - Figure (sign-off, run release-7)
      - 770 MHz base
      - 800 MHz revision
-     - 850 MHz revision
    * - Power, sustained workload at TT
-     - 104.0 mW
-     - 106.6 mW
-     - 111.0 mW
+     - 104.1 mW
+     - 106.7 mW
    * - Current per rail (VDD in, VSS out)
-     - 148.6 mA
-     - 152.3 mA
-     - 158.6 mA
+     - 148.7 mA
+     - 152.4 mA
    * - Largest VDD bump, at (126.6, 27.2) um
-     - 37.0 mA
-     - 37.9 mA
-     - 39.4 mA
+     - 37.1 mA
+     - 38.0 mA
    * - Largest VSS bump, at (152.5, 52.2) um
-     - 35.2 mA
-     - 36.0 mA
-     - 37.4 mA
+     - 35.3 mA
+     - 36.1 mA
    * - Static IR drop, VDD / VSS
-     - 2.31% / 2.10%
+     - 2.31% / 2.09%
      - 2.36% / 2.14%
-     - 2.45% / 2.22%
-
-The release 1.2 bins (runs release-3 and release-4) gave the same power to
-0.1 mW, the same drop to 0.01 points (2.44% for VDD at 850 MHz) and, in
-their hand-off views, the same current per rail and the same largest bumps
-and bump currents: 37.0, 37.9 and 39.4 mA on VDD and 35.2, 36.0 and 37.4 mA
-on VSS.
 
 The bump positions in the table are the centres of their feed points, from
 the die origin. The hand-off folder of each bin lists the current at every
@@ -321,12 +345,10 @@ of the flops is given by the final netlist, not by the RTL.
      - 68
      - same polarity
 
-Release 1.2 added 11 flops to each chain: the 77 new core flops of the stall
-counters, the cause flop and the readback register's upper bits to chains 0
-to 6, and the 11 new ``axi_rdata`` flops to chain 7. Each chain's 11 form one
-run in the middle of the chain, so the lengths and the polarities changed
-against release 1.1 (822 or 823, and 57). Test programs must be regenerated
-from the final netlist.
+The lengths are those of every bin of release 1.4 (run release-7). The chains
+are stitched by placement, so the order of the flops differs between the
+outlines and from earlier releases: test programs must come from each bin's
+own final netlist.
 
 ``scan_en`` and ``test_mode`` are static in functional operation and both high
 in shift. Both clocks run at 100 MHz from the tester in shift, and both resets
@@ -337,14 +359,14 @@ the chains of a database and shifts a pattern through each.
 Views handed over
 =================
 
-Three bins are handed over as routed databases: the 770 MHz base, and the
-800 MHz and 850 MHz revisions from their ECO rounds, which keep the base's
-cells and wires in place and differ from it only in cell thresholds.
-``make handoff`` builds them from the final layouts and each bin's sign-off
-run into ``build/handoff/base``, ``build/handoff/eco800`` and
-``build/handoff/eco850``; the two compact bins of release 1.3 go to
-``build/handoff/compact`` and ``build/handoff/compact800`` (section Compact
-derivative). Each folder holds:
+Four bins are handed over as routed databases: the 770 MHz base of the
+standard outline and its 800 MHz revision, which keeps the base's cells and
+wires in place and differs from it only in cell thresholds, and the same two
+of the compact outline (section Compact outline). There is no 850 MHz bin in
+release 1.4. ``make handoff`` builds them from the final layouts and each
+bin's sign-off run into ``build/handoff/base``, ``build/handoff/eco800``,
+``build/handoff/compact`` and ``build/handoff/compact800``. Each folder
+holds:
 
 * the GDS, netlist and SPEF of the final layout, and the abstract LEF with
   the pins above and the supply pins on M9,
@@ -377,30 +399,32 @@ the port wire's resistance rather than a lumped load. With ideal ports the
 models agree with the block's own timing within 0.01 ps at every input in
 shift mode (run handoff-3), so the differences come from the drivers at the
 boundary. With the BUFx4_ASAP7_75t_L drivers of the port timing above, the
-fast early models read 3.1 to 3.3 ps less hold slack than sign-off at
-``scan_in[6:0]`` (-0.6 ps against +2.8 ps at ``scan_in[5]``). There, 1.5 ps is
-the slew that the hold buffer behind the port does not see, and 1.8 ps is the
-clock driver's delay into the lumped 15.7 fF of ``clk_core``, which is more
-than it adds through the port wire in the block. Over all inputs the model's
-hold slack lies between 4.0 ps below and 2.6 ps above the block's at the fast
-corner, and between 1.8 ps below and 8.0 ps above at the slow one
-(``wb_pred_tag[17]``, which has 137 ps). Setup at the slow corner lies between
-7.2 ps below and 3.8 ps above. A top path at a block input with less than 8 ps
+fast early models read up to 3.2 ps less hold slack than sign-off at
+``scan_in[6:0]`` (run release-7, standard bins: -0.3 ps against +2.9 ps). In
+run handoff-3, 1.5 ps of such a difference was the slew that the hold buffer
+behind the port does not see, and 1.8 ps the clock driver's delay into the
+lumped 15.7 fF of ``clk_core``, which is more than it adds through the port
+wire in the block. Over every compared port and check, the models of run
+release-7 lie within 8.7 ps of sign-off in the standard bins and within
+11.4 ps in the compact ones (``axi_arready`` setup at the slow corner is the
+largest in the standard bins). A top path at a block input with less than 8 ps
 of slack through a model should be timed flat with the block's netlist and
 SPEF before it is repaired or accepted.
 
 The SRAM views are typical-only and carry a 10% derate. Timing and power
 figures that rest on them are estimates, and the run records mark it so.
 
-Compact derivative (release 1.3)
-================================
+Compact outline
+===============
 
 Two more bins carry the same netlist and pins in a smaller outline, for cores
-with less room: ``narva_prn-compact`` at 770 MHz and ``narva_prn-compact800``
-at 800 MHz, made from it by a timing round that keeps every cell and wire in
-place. Their ports, registers, clocks, resets, budgets and views are those of
-the sections above. What differs is below; the figures are read from the final
-layout of run release-5.
+with less room: ``narva_prn-compact`` at 770 MHz, and ``narva_prn-compact800``
+at 800 MHz, made from it by a timing round. In run release-7 the 770 MHz bin
+signed off and the 800 MHz bin missed setup by 5.1 ps at SS on the
+``rob_flush_group`` inputs (section What is open), so only the 770 MHz bin is
+handed over. Its ports, registers, clocks, resets, budgets and views are those
+of the sections above. What differs is below; the figures are read from the
+final layout of run release-7.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +451,8 @@ height from its corner. The pins keep their edges, layers and order. The 234
 decode pins lie between x = 19.0 and 104.9 um on the north edge and the 543
 dispatch pins between 18.8 and 105.0 um on the south edge, both on M5. The
 reorder-buffer and writeback pins on the east edge and the AXI, test, clock and
-reset pins on the west edge are where they are in the 1.2 bins (same y), since
-the height is unchanged.
+reset pins on the west edge are where they are in the standard outline (same
+y), since the height is unchanged.
 
 The bump model is the same lattice from the core origin: 9 VDD bumps at
 x and y of 25, 75 and 125 um, and 9 VSS bumps at x and y of 0, 50 and
@@ -440,44 +464,42 @@ written by ``scripts/power_sources.py`` from the core box.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off, run release-5)
+   * - Figure (sign-off, run release-7)
      - compact, 770 MHz
-     - compact800
    * - Power, sustained workload at TT
-     - 104.2 mW
-     - 106.8 mW
+     - 104.1 mW
    * - Current per rail (VDD in, VSS out)
-     - 148.9 mA
-     - 152.6 mA
+     - 148.8 mA
    * - Largest VDD bump, at (125.1, 77.2) um
      - 29.9 mA
-     - 30.6 mA
    * - Largest VSS bump, at (101.1, 102.2) um
      - 35.5 mA
-     - 36.4 mA
    * - Static IR drop, VDD / VSS
-     - 2.44% / 1.88% (17.1 / 13.2 mV)
-     - 2.50% / 1.92% (17.5 / 13.5 mV)
+     - 2.45% / 1.88% (17.1 / 13.2 mV)
 
 The VDD bump at (125.1, 77.2) um lies over the history columns, and the VSS
-bump at (101.1, 102.2) um just west of them. The hand-off folders
-``build/handoff/compact`` and ``build/handoff/compact800`` hold the same views
-as the 1.2 bins' and the current at every feed point.
+bump at (101.1, 102.2) um just west of them. The hand-off folder
+``build/handoff/compact`` holds the same views as the standard bins' and the
+current at every feed point.
 
-Chains 0 to 6 hold 833 or 834 flops and chain 7 holds 68, as in the 1.2 bins,
-but the order of the flops differs, so test programs must come from the
-compact bins' own final netlists.
+Chains 0 to 6 hold 833 or 834 flops and chain 7 holds 68, as in the standard
+outline, but the order of the flops differs, so test programs must come from
+the compact bin's own final netlist.
 
 What is open
 ============
 
-* The 1.2 bins' GDS holds one V7 array (7 cuts) at (158.3 to 158.7, 122.0) um
-  whose cuts stand 3 to 6 nm outside the M8 VDD strap, where an M7 strap
-  ends at the halo above history slot 4. Sign-off's deck runs on 48 of 238
-  windows and has not drawn that one, so its DRC passes. A search of every
-  V7 and V8 cut of the floorplan found it (run compact-1). The compact bins
-  have the same kind of array removed by ``eco/grid_vias.tcl``; the 1.2 bins
-  stay as released, and their GDS must be checked at that place before tape-out.
+* Release 1.4 hands over three bins. The 850 MHz revision of the standard
+  outline does not close on its layout (-33.5 ps at SS after its round, run
+  release-7), and the compact 800 MHz revision missed setup at sign-off by
+  5.1 ps at SS on two paths from ``rob_flush_group`` into
+  ``core.recovery.flush_checkpoint``, a path that the flow's own timing read
+  12 ps better. The bins of release 1.2 and 1.3 at those frequencies lack the
+  RTL change of release 1.4 and are not handed over either.
+* The compact 770 MHz bin meets setup at SS with +0.05 ps on the same input
+  path, and every bin has between 1.1 and 1.3 ps of hold at FF: at or above
+  zero with little margin, and a top that adds its own skew at these inputs
+  must time them flat.
 * The SRAM views are typical-only, and the power and IR-drop figures count
   the SRAMs at 2.4 times the specification's figures. Every bin must be
   checked again once the SRAMs' real views are in.
@@ -485,8 +507,6 @@ What is open
   sites that fall elsewhere need a new solve.
 * The Liberty models lump each port net into one pin capacitance, keep the
   clock-tree and reset arcs nominal, and have single-valued check arcs. They
-  agree with sign-off within 15 ps at every compared port, and within 8 ps at
-  every input in shift mode (section Views handed over).
-* The hold margin at the fast corner is 1.4 ps in the 1.2 bins, on a path into
-  a checkpoint SRAM's write data inside the block, and 4.6 ps in the compact
-  bins.
+  agree with sign-off within 15 ps at every compared port (section Views
+  handed over), and they hold no path between the two clock domains inside
+  the block (section Clocks).

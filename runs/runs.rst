@@ -427,3 +427,35 @@ typical-only views are estimates. The records below the table give the cause and
      - 0 router violations (patch 37.3 min, repair 24.8 min, 6 threads)
      - PASS: 76 slew misses a mode at the first check, 4 repair buffers, both checks passed after the repair
      - `stall-eco <stall-eco.rst>`_
+   * - release-6
+     - 8479e10 (clone), CI trial at 59ed82c
+     - `make synth`, then `make signoff` and `make signoff-compact` side by side; stopped at global routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - FAIL: global placement left 19 cells over 1.07% of the keep-out (standard outline); the frame of 80f5a8c fixed it
+     - `release-6 <release-6.rst>`_
+   * - release-7 (standard)
+     - 80f5a8c to 92c0f8c (one clone, brought forward as fixes landed)
+     - `make synth`, `make signoff NUM_CORES=7` (sign-off steps of base and eco800 from a script, `--record`)
+     - +22.0 at 1.2987 ns, +16.8 at 1.25 ns (sign-off); 850 MHz round -33.5, not closed
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0 (26.0% of tracks, M2 46.6%)
+     - 0 router violations (56 min, 7 threads, 23.0 GB)
+     - 22,200 um2, 62,145 cells, 49.0%; SIGNOFF PASS on base and eco800; 42 closure swaps, 1 mesh via removed, 5 repair
+       buffers in two rounds, 70 Vt swaps for 800 MHz
+     - `release-7 <release-7.rst>`_
+   * - release-7 (compact)
+     - 80f5a8c to 92c0f8c (the same clone)
+     - `make signoff-compact NUM_CORES=7 SIGNOFF_ARGS=--record`, repair round 3 resumed by hand
+     - +0.05 at 1.2987 ns, -5.1 at 1.25 ns (sign-off)
+     - 0
+     - +1.3 (sign-off, FF)
+     - 0 (33.4% of tracks, M2 53.0%)
+     - 0 router violations (57 min of routing, 7 threads, 20.8 GB)
+     - 17,754.7 um2, 62,324 cells, 61.7%; SIGNOFF PASS on compact, SIGNOFF FAIL on compact800 (setup); 9 closure swaps, 2 mesh vias removed, 33 repair buffers in three
+       rounds, 24 Vt swaps, 2 resized and 1 moved for 800 MHz
+     - `release-7 <release-7.rst>`_
