@@ -143,16 +143,16 @@ placed databases.
 | Target | What it does |
 |---|---|
 | `make synth` ... `make route`, `make final` | the standard outline's 770 MHz layout, each stage restarting from the stage that changed; `synth` writes the netlist of every bin (`files.synth`), and `route` includes the closure round and the last-violation stage |
-| `make eco800`, `make eco850` | the 800 MHz and 850 MHz revisions from the 770 MHz layout (`signoff ... -D variant=eco800` or `eco850` signs each off) |
-| `make signoff` | builds the three standard bins from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless every verdict is SIGNOFF PASS |
+| `make eco800`, `make eco850` | the 800 MHz and 850 MHz revisions from the 770 MHz layout (`signoff ... -D variant=eco800` or `eco850` signs each off); the 850 MHz round stops on the release 1.4 layout |
+| `make signoff` | builds the 770 and 800 MHz bins of the standard outline from the checkout, runs the own scripts on each final layout and `signoff` on each bin, and fails unless every verdict is SIGNOFF PASS |
 | `make OUTLINE=compact ...` | any stage of the compact outline, in build/compact, from the standard work folder's netlist (`make compact`, `make compact800` build its two bins) |
-| `make signoff-compact` | builds the two compact bins, runs the own scripts on each and `signoff` on each, and fails unless both verdicts are SIGNOFF PASS |
+| `make signoff-compact` | builds the two compact bins, runs the own scripts on each and `signoff` on each, and fails unless both verdicts are SIGNOFF PASS (it fails in release 1.4: the 800 MHz bin misses setup) |
 | `make formal-stall-wrap` | the counters' wrap at 2^32, proved with SymbiYosys (`formal-stall-wrap-selftest` must fail) |
 | `make check-chains` | the scan chains of a final layout (`ODB=`) |
 | `make check-floorplan`, `make check-final`, `make scan-sim` | the own checks on a database or GDS |
 | `make eco850-classes` | the base timed at 1.176 ns, every setup endpoint in a class, and the hold buffers on failing paths |
 | `make eco800-record`, `make eco850-record` | slack of each revision before and after its round, by mode and corner |
-| `make handoff` | GDS, netlist, SPEF, LEF, an SDC per mode, late and early Liberty models per mode and corner, the power model and a MANIFEST, of each of the five bins (after `make signoff` and `make signoff-compact`) |
+| `make handoff` | GDS, netlist, SPEF, LEF, an SDC per mode, late and early Liberty models per mode and corner, the power model and a MANIFEST, of each of the three bins that signed off in release 1.4 (after `make signoff` and `make signoff-compact`) |
 | `make check-handoff` | times the block through each Liberty model and compares the port slacks with sign-off's, and compares each LEF with its GDS (`check-handoff-selftest` and `check-lef-gds-selftest` show a bad model and a moved pin failing) |
 | `make crossing-offset` | the offset allowed between the `clk_axi` and `clk_core` pins of each bin, from its sign-off run (`crossing-offset-selftest` drops one figure and must fail) |
 | `make grid-estimate` | static IR drop per rail of the placed layout from the sign-off feed points |
