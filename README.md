@@ -63,8 +63,8 @@ Closed in release 1.4 (run release-7):
   directed case (`equal_position_pair` in `+test=walk`, second flush in F+W+1 to F+W+3) failed on the old RTL and
   passes; all 12 bench runs, coverage 100% of lines and branches, mutants 29 of 30 (M1 survives, as before), gate
   simulation and `rtl` equivalence pass in sign-off;
-- every bin placed and routed anew from one netlist of the checkout's RTL (`files.synth`), in one clone (run
-  release-7), and proved equivalent to it by sign-off; the 1.1 base, the stall-counter patch and its checks leave the
+- the four bins built (standard 770 and 800 MHz, compact 770 and 800 MHz) placed and routed anew from one netlist of
+  the checkout's RTL (`files.synth`), in one clone (run release-7), and each proved equivalent to it by sign-off; the 1.1 base, the stall-counter patch and its checks leave the
   build (section Earlier releases);
 - the standard outline's mesh via outside its M8 strap at (158.5, 122.0) um, kept by releases 1.2 and 1.3, is
   removed by the last-violation stage, which now closes both outlines (1 via in the standard layout, 2 in the
