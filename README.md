@@ -83,7 +83,8 @@ Closed in release 1.4 (run release-7):
   1.2987 ns in the plan and integration notes; the offset allowed between the two clock pins of each bin in the
   integration notes (`make crossing-offset`);
 - CI (`.ci/run`, empty HOME, 2 threads a flow) passed in a clean clone of 80f5a8c in 17 min, and again in a clean
-  clone of 92c0f8c, the last commit that changes the flow, in under 20 min.
+  clone of 92c0f8c, the last commit that changes the flow, in under 20 min, and in a clean clone of b803eca (4 threads
+  a flow; later commits change the README only).
 
 Open:
 - the 850 MHz revision does not close on the release 1.4 standard layout: its round stops before routing at
