@@ -359,14 +359,13 @@ the chains of a database and shifts a pattern through each.
 Views handed over
 =================
 
-Four bins are handed over as routed databases: the 770 MHz base of the
+Three bins are handed over as routed databases: the 770 MHz base of the
 standard outline and its 800 MHz revision, which keeps the base's cells and
-wires in place and differs from it only in cell thresholds, and the same two
-of the compact outline (section Compact outline). There is no 850 MHz bin in
-release 1.4. ``make handoff`` builds them from the final layouts and each
-bin's sign-off run into ``build/handoff/base``, ``build/handoff/eco800``,
-``build/handoff/compact`` and ``build/handoff/compact800``. Each folder
-holds:
+wires in place and differs from it only in cell thresholds, and the 770 MHz
+base of the compact outline (section Compact outline). There is no 850 MHz
+bin in release 1.4. ``make handoff`` builds them from the final layouts and
+each bin's sign-off run into ``build/handoff/base``, ``build/handoff/eco800``
+and ``build/handoff/compact``. Each folder holds:
 
 * the GDS, netlist and SPEF of the final layout, and the abstract LEF with
   the pins above and the supply pins on M9,

@@ -5,7 +5,7 @@ Narva-PRN plan
 Narva-PRN is the predicate rename unit of our server core. It renames the 16
 architectural predicates, the first-fault register and the condition flags of
 up to eight operations a cycle, in ASAP7 at 770 MHz through netlist
-freeze, and at 800 MHz and 850 MHz after the ECO rounds. We harden it flat as one level,
+freeze, and at 800 MHz after the ECO round. We harden it flat as one level,
 ``narva_prn``. The map update loop and the 32 read ports of the map and busy
 table span the whole block, so any partition boundary would cut them.
 
@@ -460,8 +460,9 @@ Clocks, resets and modes
      - func
      - shift
    * - ``clk_core``
-     - 1.2987 ns (770 MHz) through netlist freeze, 1.25 ns (800 MHz) and
-       1.176 ns (850 MHz) after the ECO rounds
+     - 1.2987 ns (770 MHz) through netlist freeze, 1.25 ns (800 MHz) after
+       the ECO round; 1.176 ns (850 MHz) is tried and does not close in
+       release 1.4 (section Vt plan and ECO headroom)
      - 10 ns
    * - ``clk_axi``
      - Twice the core period, from the core's divider. Its rising edges meet
@@ -469,9 +470,9 @@ Clocks, resets and modes
      - 10 ns
 
 * Setup uncertainty is 3% of each period, rounded up: 39.0 ps on ``clk_core``
-  and 78.0 ps on ``clk_axi``, since 3% of 1298.7 ps is 38.96 ps. Both
-  revisions share one set of limits, so 39.0 ps stays at 800 MHz and 850 MHz. Hold
-  uncertainty is 8 ps. Cells and nets are derated by 5% early and late, and
+  and 78.0 ps on ``clk_axi``, since 3% of 1298.7 ps is 38.96 ps. The
+  revisions share one set of limits, so 39.0 ps stays at 800 MHz and in the
+  850 MHz round. Hold uncertainty is 8 ps. Cells and nets are derated by 5% early and late, and
   the SRAMs by 10%.
 * The clocks are synchronous. The AXI request and the readback data cross with
   ordinary timing at one core period, with no exception. The two resets are
